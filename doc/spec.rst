@@ -1,0 +1,448 @@
+Rebinner specification
+======================
+
+The rebinner converts fan-beam projections of one detector band (128 channels
+by 4 rows) into parallel-beam projections. Fan views arrive on one 128-bit
+AXI4-Stream and are kept in a ring of the most recent 16 x LANES views, held in
+4 x LANES single-port SRAM banks. An offset generator steps the fan angle of
+each parallel ray and broadcasts it to the lanes. Each lane owns one parallel
+view at a time, converts the fan angle of each ray to a fan view position,
+reads the four surrounding words from the ring and interpolates them
+bilinearly for all four rows. Every lane drives its own 64-bit AXI4-Stream
+output.
+
+The block is hardened as one flat IHP SG13G2 macro named ``rebinner`` with a
+single clock ``clk`` (SDC clock ``core_clk``) at 125 MHz. Ports and registers
+are listed in the interface specification.
+
+Sizing
+------
+
+``LANES`` is the only parameter of the top module. It is 2 or 3, and every
+other size follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - formula
+     - LANES = 3
+     - LANES = 2
+   * - ring views
+     - 16 x LANES
+     - 48
+     - 32
+   * - banks (one 512 x 64 SRAM each)
+     - 4 x LANES
+     - 12
+     - 8
+   * - views in one bank
+     - 8
+     - 8
+     - 8
+   * - peak rays per cycle
+     - LANES
+     - 3
+     - 2
+   * - sustained cycles per parallel view (reference geometry)
+     - 
+     - 64
+     - 96
+
+Data organization
+-----------------
+
+A data beat holds two adjacent channels: the even channel in bits 63:0 and the
+odd channel in bits 127:64. Each channel word holds rows 0 to 3 as unsigned
+16-bit samples, row 0 in the low bits. A fan view is 64 data beats, channels 0
+and 1 first, and its last beat carries TLAST. The beat counter of a view
+restarts after every TLAST, so a view that ends early leaves its remaining
+channels with stale contents.
+
+Fan views are numbered by a global view count that runs on across bands and
+wraps modulo 4096. Global view ``n`` is held in ring slot
+``s = n mod (16 x LANES)``. The word of channel ``c`` is held in
+
+- bank ``k = 2 x (s mod (2 x LANES)) + (c mod 2)``,
+- word address ``(s div (2 x LANES)) x 64 + c div 2``.
+
+A ray needs views ``i`` and ``i+1`` at channels ``j`` and ``j+1``. These four
+words lie in four different banks, because consecutive slots differ in
+``s mod (2 x LANES)`` and consecutive channels differ in parity. The banks of
+one slot group ``g = s mod (2 x LANES)`` form the view group ``g``.
+
+Geometry
+--------
+
+All positions and weights are two's complement or unsigned fixed-point numbers
+with 12 fractional bits unless the table says otherwise. ``>>`` is an
+arithmetic shift (it rounds towards minus infinity), and every sum wraps to
+the width given.
+
+.. list-table:: Geometry registers
+   :header-rows: 1
+
+   * - name
+     - meaning
+     - format
+   * - ``fan_views`` (N)
+     - fan views in a band
+     - unsigned 12 bits, 1 to 4095
+   * - ``parallel_views`` (P)
+     - parallel views in a band
+     - unsigned 12 bits, 1 to 4095
+   * - ``start``
+     - fan view position of parallel view 0 at the detector centre
+     - signed, 13 integer and 12 fractional bits (25 bits)
+   * - ``step``
+     - fan view steps between parallel views
+     - unsigned, 4 integer and 12 fractional bits (16 bits)
+   * - ``ratio``
+     - fan view steps per channel (fan angle of one channel over the view
+       angle step)
+     - unsigned, 16 fractional bits (16 bits)
+   * - ``centre``
+     - channel position of the detector centre
+     - unsigned, 7 integer and 12 fractional bits (19 bits)
+   * - ``value[k]``, k = 0 to 32
+     - channel offset from the centre at ray ``4k``
+     - signed, 8 integer and 12 fractional bits (20 bits)
+   * - ``slope[k]``, k = 0 to 31
+     - channel offset added for each ray after ray ``4k``
+     - signed, 4 integer and 12 fractional bits (16 bits)
+
+The knot table holds the arcsine of the ray's distance from the centre,
+sampled at every fourth ray, so its 33 knots bound 32 segments of four rays.
+Knot 32 has no slope. Its value is the offset at ray 128 and only closes the
+fan (see the view window below).
+
+Offset generator
+~~~~~~~~~~~~~~~~
+
+For ray ``r`` (0 to 127) with ``k = r >> 2`` and ``m = r mod 4`` the generator
+gives the channel offset
+
+``offset(r) = value[k] + m x slope[k]``
+
+in 20 bits, computed by loading ``value[k]`` at ``m = 0`` and adding the
+sign-extended ``slope[k]`` for each further ray.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+A parallel view ``p`` (0 to P - 1) has the base position
+``base(p) = start + p x step`` in 25 bits. Each lane keeps its base and adds
+``step`` or ``(2 x LANES - 1) x step`` when it moves to its next view, which
+gives the same value.
+
+For ray ``r`` of view ``p``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - formula
+     - width
+   * - view shift
+     - ``d = (offset(r) x ratio + 2^15) >> 16``
+     - 21 bits, signed
+   * - view position
+     - ``v = base(p) - d``
+     - 25 bits, signed
+   * - view index and weight
+     - ``i = v >> 12``, ``wv = v mod 4096``
+     - 13 bits signed, 12 bits
+   * - channel position
+     - ``h = centre + offset(r)``
+     - 21 bits, signed
+   * - channel index and weight
+     - ``j = h >> 12``, ``wc = h mod 4096``
+     - 9 bits signed, 12 bits
+
+Interpolation
+~~~~~~~~~~~~~
+
+Let ``W(a, c)`` be the word of band view ``a`` at channel ``c``, and
+``step(x, y, w) = sat16(x + ((w x (y - x) + 2^11) >> 12))``, where the
+difference has 17 bits, the product 29 bits, and ``sat16`` clamps to 0 to
+65535. For each row independently
+
+1. ``x0 = step(W(i, j), W(i, j+1), wc)``,
+2. ``x1 = step(W(i+1, j), W(i+1, j+1), wc)``,
+3. ``result = step(x0, x1, wv)``.
+
+Because ``w`` is below 4096, the clamp never acts on valid input. It is kept
+as the exact statement of the arithmetic.
+
+View window and zero rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a band's geometry becomes active, the block computes
+``da = (value[0] x ratio + 2^15) >> 16`` and
+``db = (value[32] x ratio + 2^15) >> 16`` with the same rounding as the lane,
+and ``dmin = min(da, db)``, ``dmax = max(da, db)``. The window of parallel
+view ``p`` is the range of band views
+
+- ``lo(p) = max(0, (base(p) - dmax) >> 12)``,
+- ``hi(p) = min(N - 1, ((base(p) - dmin) >> 12) + 1)``.
+
+A word whose view lies outside ``lo(p)`` to ``hi(p)``, or whose channel lies
+outside 0 to 127, reads as zero. It is never requested from a bank and never
+waited for. With a knot table that is monotonic from knot 0 to knot 32 every
+ray lies inside its window, so the rule only cuts views before the band's
+first view and after its last. A table that is not monotonic gives zero for
+views outside the window, not a hang.
+
+The rule covers a parallel view count that reaches past the fan views of the
+band (for example a count one too large): the rays of the extra view read
+zero where they fall beyond view N - 1.
+
+Ring occupancy limit
+~~~~~~~~~~~~~~~~~~~~
+
+At one ray index the lanes work on views up to ``2 x (LANES - 1)`` parallel
+views apart, and the lowest of them holds its window until its last ray. The
+geometry must therefore satisfy
+
+``(hi - lo + 1) + ceil(2 x (LANES - 1) x step) <= 16 x LANES``
+
+where ``hi - lo + 1 = ceil(|da - db| / 4096) + 2`` is the widest window. A
+geometry over this limit can stop the block until the next reset. The
+reference geometry needs 26 + 4 = 30 of 48 views with 3 lanes and 26 + 2 = 28
+of 32 with 2 lanes.
+
+Reference geometry
+~~~~~~~~~~~~~~~~~~
+
+128 channels across a 24 degree fan, 360 fan views per turn (1 degree a view),
+``ratio = 0.1875`` (12288), 360 parallel views with ``step = 1.0`` and
+``start = 0``, ``centre = 63.5``, and 128 parallel rays equally spaced in
+distance ``t`` from the centre between ``-sin(12 degrees)`` and
+``+sin(12 degrees)`` of the source radius. The knot values are
+``value[k] = round(4096 x asin(t(4k)) / delta)`` with ``delta`` the fan angle
+of one channel, and ``slope[k] = round((value[k+1] - value[k]) / 4)``. The
+generator in the reference model writes the exact table.
+
+Operation
+---------
+
+Lanes and passes
+~~~~~~~~~~~~~~~~
+
+Lanes take parallel views in blocks of ``2 x LANES``. In pass ``t`` of a band
+(``b = t div 2``, ``q = t mod 2``) lane ``l`` works on view
+``p = 2 x LANES x b + 2l + q``. At one ray index the lanes therefore sit two
+views apart and their banks are disjoint, which gives the peak of one ray per
+lane per cycle. A lane whose ``p`` is ``P`` or more has no view in that pass.
+It counts as finished and takes no part in the generator's push or pause.
+
+The offset generator runs the pass's 128 rays in order and pushes every ray
+into the queue of each lane with a view in the pass. It pauses while any of
+those queues is full. A pass in which no lane has a view is skipped, and the
+band ends after the last pass with a view.
+
+Issue
+~~~~~
+
+The head of a lane's queue is the issue point. Before it issues ray 0 of a
+view ``p``, the lane computes ``hi(p)`` and holds the head until band view
+``hi(p)`` is committed to the SRAMs (an empty window needs no wait). All later
+rays of the view issue without that check, because views commit in order.
+After issue a ray waits only for its bank grant, so its latency is fixed when
+it meets no conflict.
+
+Held words
+~~~~~~~~~~
+
+A lane keeps the four words of its previous ray, tagged with their band view
+and channel. Of the four words that a ray needs, it requests only those that it
+does not hold and that are not zero by the window rule. With the reference
+geometry a ray needs two new words most of the time and three when ``i``
+steps, about 2.2 reads per ray. A new parallel view starts with nothing held.
+Held words belong to views inside the lane's window, which the writer never
+overwrites.
+
+Arbitration and writing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank serves one access per cycle. A lane requests all the banks that its
+ray needs (zero to four) in one cycle and proceeds only if every one is granted
+and it holds an output credit. Grants go to whole lanes in a rotating order,
+each lane masked by the banks of the lanes granted before it, so a lane that
+fails never blocks a bank for another.
+
+The writer keeps one write buffer for each channel parity. An incoming word
+goes straight to its bank when no lane requests the bank in that cycle and no
+older word for the bank waits, and is queued otherwise. Queued words drain to
+any bank of their parity that no lane requests, the oldest first for each
+bank. The writer decides from the lanes' registered requests, so only the
+memory and read enables wait for the grant. When a buffer holds
+``WRITE_HIGH`` words, ``s_axis_tready`` falls and the writer takes its banks
+ahead of the lanes until the buffer is down to ``WRITE_LOW`` words. The two
+marks are fewer than 16 words apart, so a lane that the writer holds back is
+released before its queue is full.
+
+A fan view is committed once its last word is in its bank. Views commit in
+global order. The writer starts a new view only when the slot that it
+overwrites holds a view that no lane can still need: a lane needs every view
+from ``lo`` of its current parallel view onwards, and a lane that has finished
+its band needs the views of the next band.
+
+Band change
+~~~~~~~~~~~
+
+Configuration beats load the shadow registers at any time before a new band
+starts arriving. The first data beat after the last view of a band (or after
+reset) starts the next band: the writer takes ``fan_views`` from the shadow
+registers and notes the global view number of the band's view 0. From then on
+configuration beats are held (``s_axis_tready`` low while one waits) until the
+lanes have switched, and the data of the new band keeps flowing into free
+slots while the lanes finish the old band. When every lane has finished the
+old band, the shadow registers are copied to the active ones, the window
+shifts ``da`` and ``db`` are computed, and the offset generator starts the new
+band. The first data beat of a band that follows is held until that switch.
+
+A band therefore uses exactly the configuration that was loaded before its
+first data beat, and the input keeps its rate across band changes when the
+ring has room for the new band's first views.
+
+Ray pipeline
+------------
+
+The ray pipeline runs from the issue point to the output beat. Stages 1 to 3
+stall together when the lane is not granted. Stages 4 to 7 never stall. They
+carry a valid bit, and TREADY is handled by credits. Stage registers are named
+``stageN_*`` (N = 1 to 7) so that scripts find them by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - estimate at the slow corner
+   * - 1
+     - queue read, offset x ratio multiply (20 x 16 bits)
+     - 6.5 ns
+   * - 2
+     - view position, window compare, slot, bank and word addresses,
+       weights, held-word compare
+     - 5.5 ns
+   * - 3
+     - bank requests, whole-lane grant, credit, memory enable, address
+       multiplexer, wire to the SRAM pins
+     - 5.5 ns
+   * - 4
+     - SRAM clock to output (6.50 ns, 6.83 ns with the 5% derate) into the
+       capture register beside the macro
+     - 7.2 ns
+   * - 5
+     - crossbar wire, bank or held-word select, order swap, first half of the
+       two channel steps
+     - 5.5 ns
+   * - 6
+     - second half of the channel steps, first half of the view step
+     - 6.0 ns
+   * - 7
+     - second half of the view step, saturation, output queue write
+     - 6.0 ns
+
+Latency
+~~~~~~~
+
+A ray that leaves the queue head at clock edge ``t`` and meets no conflict is
+transferred on its output at edge ``t + 8`` when the output queue is empty and
+TREADY is high. The latency ``L = 8`` cycles is fixed for this design and
+lies within the limit of 14.
+
+Credits and output queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane takes a credit at its grant (stage 3) and returns it when the beat
+leaves the output queue. The credit loop is five cycles from the grant edge to
+the transfer edge, plus one cycle for the registered return, so the output
+queue holds ``D = 6`` beats and one lane can issue one ray per cycle while
+TREADY is high. When TREADY is low, no beat is lost or repeated, because every
+ray past the grant has a queue entry reserved.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It is registered once at the top and
+once more in each unit (tree depth 2), so the local reset follows ``rst_n`` by
+two cycles and is as long as the low pulse of ``rst_n``. The local reset opens
+every clock gate, and valid bits, pointers and counters sit on ungated clocks,
+so one cycle of local reset clears every control flop.
+
+The minimum reset is one cycle of ``rst_n`` low. ``s_axis_tready`` and every
+``m_axis_tvalid`` are low in every cycle in which ``rst_n`` is low and in the
+two cycles that follow, so no port accepts or offers a transfer while the
+logic behind it is in reset. A beat presented in the first cycle after reset
+is accepted in the third cycle after ``rst_n`` rises.
+
+Reset clears the geometry registers (shadow and active) to zero, empties every
+queue and buffer, and marks every view as not committed. SRAM contents are
+kept and never read before they are written again. A configuration packet must
+set at least ``fan_views`` and ``parallel_views`` before the first data beat.
+
+Clocking and test
+-----------------
+
+There is one clock domain. Clock gates (``sg13g2_slgcp_1`` behind the wrapper
+``clock_gate``) sit on the geometry registers, the write buffer entries, the
+capture register of each bank and each lane's stages 1 to 3. Their test enable
+is ``scan_en``. Every flop is a scan flop in one of 16 chains that are
+stitched by location in the layout. The ports ``scan_in[15:0]`` and
+``scan_out[15:0]`` are declared in the RTL, where ``scan_out`` is driven low.
+The SRAMs are not scanned. Their BIST inputs are tied off and ``A_DLY`` is
+tied high.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - period
+     - scan_en
+   * - ``func``
+     - 8.0 ns
+     - 0
+   * - ``shift``
+     - 40.0 ns
+     - 1
+
+Floorplan
+---------
+
+The SRAMs stand in two columns of six, split by channel parity, with the lanes
+between them. Data enters at the west and the outputs leave at the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (from the core's west edge)
+     - contents
+   * - west strip
+     - input register, configuration decode, even-parity write buffer
+   * - west column
+     - even banks, view groups 0 to 5 from north to south
+   * - centre band
+     - offset generator, geometry registers, arbiter, crossbar multiplexers,
+       lanes
+   * - east column
+     - odd banks, view groups 0 to 5 from north to south
+   * - east strip
+     - odd-parity write buffer, output queues, output ports
+
+SRAMs are never rotated, because their supply pins are vertical Metal4 stripes
+that the Metal5 straps cross. In each column the banks form three facing
+pairs: the northern SRAM of a pair is placed R0 (pins down) and the southern
+one MX (pins up), so both face a shared channel that holds their capture
+registers, address and data drivers. The pairs stand back to back with a
+10 um gap.
+
+Every input-interface port (``s_axis_*`` with ``s_axis_tready``, ``clk``,
+``rst_n``, ``scan_en``, ``scan_in``) is placed on the west edge, and every
+output-interface port (``m_axis_*`` with ``m_axis_tready``, ``scan_out``) on
+the east edge. Signals use Metal1 to Metal5. The power grid has Metal1 rails,
+Metal5 horizontal straps over the whole core and TopMetal1 vertical straps,
+which carry the block's supply pins. TopMetal2 belongs to the chip and is
+never used.
