@@ -44,10 +44,14 @@ other size follows from it.
      - LANES
      - 3
      - 2
-   * - sustained cycles per parallel view (reference geometry)
-     - 
+   * - goal, cycles per parallel view (reference geometry)
+     -
      - 64
      - 96
+   * - cycle model, cycles per parallel view
+     -
+     - 64.0
+     - 75.5
 
 Data organization
 -----------------
@@ -57,11 +61,17 @@ odd channel in bits 127:64. Each channel word holds rows 0 to 3 as unsigned
 16-bit samples, row 0 in the low bits. A fan view is 64 data beats, channels 0
 and 1 first, and its last beat carries TLAST. The beat counter of a view
 restarts after every TLAST, so a view that ends early leaves its remaining
-channels with stale contents.
+channels with stale contents. The beat counter has 6 bits, so a view that
+runs past 64 beats without TLAST continues on channels 0 and 1.
 
 Fan views are numbered by a global view count that runs on across bands and
-wraps modulo 4096. Global view ``n`` is held in ring slot
-``s = n mod (16 x LANES)``. The word of channel ``c`` is held in
+wraps modulo 16384, which serves only to order views: a view is before
+another when their difference modulo 16384 lies between 1 and 8191, and no
+two views compared in the block lie further apart. Beside it the writer
+keeps a slot counter that runs modulo ``16 x LANES``, because 4096 is not a
+multiple of 48. Fan views fill the slots in order, so band view ``i`` is held
+in slot ``s = (s0 + i) mod (16 x LANES)``, where ``s0`` is the slot of the
+band's view 0. The word of channel ``c`` is held in
 
 - bank ``k = 2 x (s mod (2 x LANES)) + (c mod 2)``,
 - word address ``(s div (2 x LANES)) x 64 + c div 2``.
@@ -147,11 +157,11 @@ For ray ``r`` of view ``p``:
      - ``d = (offset(r) x ratio + 2^15) >> 16``
      - 21 bits, signed
    * - view position
-     - ``v = base(p) - d``
-     - 25 bits, signed
+     - ``v = base(p) - d``, without wrap
+     - 26 bits, signed
    * - view index and weight
      - ``i = v >> 12``, ``wv = v mod 4096``
-     - 13 bits signed, 12 bits
+     - 14 bits signed, 12 bits
    * - channel position
      - ``h = centre + offset(r)``
      - 21 bits, signed
@@ -183,8 +193,10 @@ When a band's geometry becomes active, the block computes
 and ``dmin = min(da, db)``, ``dmax = max(da, db)``. The window of parallel
 view ``p`` is the range of band views
 
-- ``lo(p) = max(0, (base(p) - dmax) >> 12)``,
-- ``hi(p) = min(N - 1, ((base(p) - dmin) >> 12) + 1)``.
+- ``lo(p) = min(N, max(0, (base(p) - dmax) >> 12))``,
+- ``hi(p) = min(N - 1, ((base(p) - dmin) >> 12) + 1)``,
+
+with both differences computed in 26 bits, without wrap.
 
 A word whose view lies outside ``lo(p)`` to ``hi(p)``, or whose channel lies
 outside 0 to 127, reads as zero. It is never requested from a bank and never
@@ -211,17 +223,25 @@ geometry over this limit can stop the block until the next reset. The
 reference geometry needs 26 + 4 = 30 of 48 views with 3 lanes and 26 + 2 = 28
 of 32 with 2 lanes.
 
+The limit holds although lanes drift up to 16 rays apart and can sit in
+different passes, because a lane that lags drains its own queue without the
+generator. Full rate needs some spare views: with 3 lanes the cycle model
+keeps 64 cycles per view up to 43 of 48 views, and gives 72 at 44, 92.5 at 47
+and 126.5 at exactly 48. With 2 lanes, 32 of 32 gives 139.5.
+
 Reference geometry
 ~~~~~~~~~~~~~~~~~~
 
 128 channels across a 24 degree fan, 360 fan views per turn (1 degree a view),
 ``ratio = 0.1875`` (12288), 360 parallel views with ``step = 1.0`` and
 ``start = 0``, ``centre = 63.5``, and 128 parallel rays equally spaced in
-distance ``t`` from the centre between ``-sin(12 degrees)`` and
-``+sin(12 degrees)`` of the source radius. The knot values are
-``value[k] = round(4096 x asin(t(4k)) / delta)`` with ``delta`` the fan angle
-of one channel, and ``slope[k] = round((value[k+1] - value[k]) / 4)``. The
-generator in the reference model writes the exact table.
+distance from the centre, ``t(r) = (r - 63.5) / 64 x sin(12 degrees)`` of the
+source radius. The knot values are
+``value[k] = round(4096 x asin(t(4k)) / delta)`` for k = 0 to 32 (knot 32 is
+``t(128)``), with ``delta`` the fan angle of one channel, and
+``slope[k] = round((value[k+1] - value[k]) / 4)``. Rounding is half up. The
+reference model writes the exact table. Its window spans
+``|da - db| = 24`` views, so ``hi - lo + 1`` is at most 26.
 
 Operation
 ---------
@@ -271,22 +291,98 @@ and it holds an output credit. Grants go to whole lanes in a rotating order,
 each lane masked by the banks of the lanes granted before it, so a lane that
 fails never blocks a bank for another.
 
-The writer keeps one write buffer for each channel parity. An incoming word
-goes straight to its bank when no lane requests the bank in that cycle and no
-older word for the bank waits, and is queued otherwise. Queued words drain to
-any bank of their parity that no lane requests, the oldest first for each
-bank. The writer decides from the lanes' registered requests, so only the
-memory and read enables wait for the grant. When a buffer holds
-``WRITE_HIGH`` words, ``s_axis_tready`` falls and the writer takes its banks
-ahead of the lanes until the buffer is down to ``WRITE_LOW`` words. The two
-marks are fewer than 16 words apart, so a lane that the writer holds back is
-released before its queue is full.
+Each channel parity has two write FIFOs, one for fan views with an even
+global view number and one for the odd ones, so the backlog of one view never
+holds up the view that follows it. An incoming word goes straight to its bank
+when no lane requests the bank in that cycle and no older word for the bank
+waits, and is queued otherwise. The head of a FIFO drains to its own bank in
+a cycle in which no lane requests that bank. The writer decides from the
+lanes' registered requests, so only the memory and read enables wait for the
+grant.
+
+When any FIFO holds ``WRITE_HIGH`` words, the writer enters priority:
+``s_axis_tready`` falls and the writer takes the banks of every FIFO head
+ahead of the lanes, until every FIFO is down to ``WRITE_LOW`` words. One
+priority state serves all four FIFOs, so two FIFOs cannot hold a lane back
+one after the other. The marks are 10 words apart, so a priority window
+drains at most 11 words and a lane held back by it waits at most about 14
+cycles, within its 16-ray queue.
 
 A fan view is committed once its last word is in its bank. Views commit in
 global order. The writer starts a new view only when the slot that it
-overwrites holds a view that no lane can still need: a lane needs every view
-from ``lo`` of its current parallel view onwards, and a lane that has finished
-its band needs the views of the next band.
+overwrites holds a view that no lane can still need. A lane needs every view
+from ``min(lo(p), N)`` of the parallel view of its oldest ray not yet granted
+onwards, so never a view past the next band's view 0. A lane that has
+finished its band needs the views of the next band.
+
+Write buffer sizing
+~~~~~~~~~~~~~~~~~~~
+
+Each FIFO holds ``WRITE_DEPTH = 46`` words, with ``WRITE_HIGH = 44`` and
+``WRITE_LOW = 34``. The figures come from the cycle model at the reference
+geometry, with one beat offered in every cycle, every TREADY high, and a
+configuration packet before each band of 360 fan views and 360 parallel
+views. Steady state is parallel views 48 to 312 of the first band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - LANES = 3
+     - LANES = 2
+   * - sustained cycles per parallel view
+     - 64.0
+     - 75.5
+   * - cycles per parallel view across a band change
+     - 64.1
+     - 75.1
+   * - peak words in one FIFO, steady state
+     - 38
+     - 39
+   * - peak words in one FIFO, whole run
+     - 40
+     - 41
+   * - times the high mark is reached
+     - 0
+     - 0
+   * - longest stall of one lane
+     - 2 cycles
+     - 1 cycle
+   * - reads per ray
+     - 2.15
+     - 2.15
+
+With 3 lanes the input is never stalled, band changes included, and the 0.1
+cycle across a band change is the configuration packet. With 2 lanes the
+lanes set the rate and the input waits for free ring slots. The high mark lies
+four words above the largest peak of either lane count. The two words above
+it cover the registered ``s_axis_tready`` with one to spare.
+
+Held words keep the buffer this small. When every ray requests all of its
+non-zero words (3.9 reads per ray), the FIFOs reach the high mark about 490
+times in a band, and the block sustains 80 cycles per parallel view with 3
+lanes and 136 with 2. Without marks each FIFO then grows to about 500 words.
+One FIFO per parity is not enough either, because a word whose bank is busy
+holds up every later word: it grows past 1000 words and gives 89 cycles per
+view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+   * - reference geometry, one band
+     - ``python3 model/cycle_model.py --lanes 3`` (or ``--lanes 2``)
+   * - four bands back to back
+     - ``python3 model/cycle_model.py --lanes 3 --bands 4``
+   * - no marks
+     - ``python3 model/cycle_model.py --lanes 3 --depth 100000 --high 100000 --low 0``
+   * - four reads per ray
+     - ``python3 model/cycle_model.py --lanes 3 --four-reads``
+   * - one FIFO per parity
+     - ``python3 model/cycle_model.py --lanes 3 --buffer single --depth 100000 --high 100000 --low 0``
+   * - at the ring occupancy limit
+     - ``python3 model/cycle_model.py --lanes 3 --ratio 21504 --bands 2``
 
 Band change
 ~~~~~~~~~~~
@@ -299,8 +395,8 @@ configuration beats are held (``s_axis_tready`` low while one waits) until the
 lanes have switched, and the data of the new band keeps flowing into free
 slots while the lanes finish the old band. When every lane has finished the
 old band, the shadow registers are copied to the active ones, the window
-shifts ``da`` and ``db`` are computed, and the offset generator starts the new
-band. The first data beat of a band that follows is held until that switch.
+shifts ``da`` and ``db`` are computed (a few cycles), and the offset generator
+starts the new band. The first data beat of a band that follows is held until that switch.
 
 A band therefore uses exactly the configuration that was loaded before its
 first data beat, and the input keeps its rate across band changes when the
@@ -381,7 +477,9 @@ is accepted in the third cycle after ``rst_n`` rises.
 
 Reset clears the geometry registers (shadow and active) to zero, empties every
 queue and buffer, and marks every view as not committed. SRAM contents are
-kept and never read before they are written again. A configuration packet must
+kept. They are never read before they are written again, except for the
+missing channels of a view cut short by an early TLAST, which read whatever
+the slot held before. A configuration packet must
 set at least ``fan_views`` and ``parallel_views`` before the first data beat.
 
 Clocking and test

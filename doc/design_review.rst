@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits and mode changes, and the timing and area budgets.
+A second reading of the plan against the requirements added cases 13 to 16.
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Run names are those of the testbench
+(``+test=NAME``) and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The two banks of the view group being written need 64 writes in the
+       64 cycles of a view. With four reads per ray the lanes ask them for
+       about 43 reads more, and a 16-word buffer gave 91 to 107 cycles per
+       view with 3 lanes. A flop buffer of about 100 words per parity would
+       push the outline past 7 mm2.
+     - serious
+     - Lanes hold the four words of their previous ray and request only the
+       others (about 2.2 reads per ray). Words go straight to a free bank or
+       are queued, and queued words drain to any idle bank of their parity.
+       The buffer and its marks are sized by the cycle model.
+     - cycle model figures in the specification; ``workload`` run,
+       ``FIGURE cycles_per_view``
+   * - 2
+     - The credit was taken at issue while the output queue held only the rays
+       past the grant. Four or five entries against a nine-cycle loop limit a
+       lane to about half a ray per cycle. Counting only rays past the grant
+       loses beats when TREADY falls with every stage full.
+     - serious
+     - The credit is taken at the grant, and the output queue holds every ray
+       from the grant until its beat leaves (6 entries at a latency of 8).
+     - ``full_rate`` (one ray per lane per cycle), ``tready_drop``
+   * - 3
+     - At the high-water mark the writer took its banks until the view ended.
+       The lane on that group stalled for up to two views, its queue filled,
+       the generator paused and every lane stopped.
+     - serious
+     - High and low marks fewer than 16 words apart, with ``s_axis_tready``
+       low from the high mark. The cycle model shows that the mark is not
+       reached in steady state and gives the longest stall of one lane.
+     - cycle model; ``high_water`` run
+   * - 4
+     - With 335 parallel views the last block has no view for lane 2. It never
+       pops its queue, the generator pauses for good and the band never ends.
+     - serious
+     - A lane with no view left in the band counts as finished and takes no
+       part in the generator's push or pause.
+     - ``remainders`` run (every count modulo 6)
+   * - 5
+     - At a band switch the queues already held rays of the new band stepped
+       with the old knot table while the lanes used the new ratio.
+     - serious
+     - The generator stops after the band's last pass and starts the new band
+       only after the active registers have switched.
+     - ``two_bands`` run, bit-exact against the model
+   * - 6
+     - An edge ray at v = 359.0 also touches view 360, which is the next
+       band's view 0. The lane waits for it while the writer holds that view
+       back, so the block deadlocks. At the other edge v = -1 reads the
+       previous band.
+     - serious
+     - Views outside the window of the parallel view, which never extends
+       past 0 to N - 1, read as zero and are never requested or waited for.
+     - ``edges`` run, with a parallel view count one too large
+   * - 7
+     - A lane's stage registers sit behind a clock gate that the stall closes.
+       A one-cycle reset while the lane was stalled left valid rays in place,
+       so a stale beat came out after reset.
+     - serious
+     - The local reset opens every clock gate, and valid bits, pointers and
+       counters sit on ungated clocks. The minimum reset is one cycle.
+     - ``reset`` run (minimum length, mid-traffic, transfer right after);
+       gate-level runs from random starts
+   * - 8
+     - Slots were chosen by view parity but only the channel order was
+       swapped, so for an odd ``i`` the upper view was taken as the lower one
+       (1750 where the model gives 1250).
+     - minor
+     - The crossbar restores both view order and channel order.
+     - ``parity`` run and every bit-exact run
+   * - 9
+     - Per-bank grants gave banks to a lane that then failed its all-banks
+       check, so one conflict stalled two lanes and left the banks idle.
+     - minor
+     - Grants go to whole lanes in rotating order, each masked by the banks
+       already granted. The writer gets the rest.
+     - cycle model; ``out_of_step`` run
+   * - 10
+     - A planned SRAM clock advance of 0.3 to 0.5 ns does not fit stage 3,
+       whose grant path is then 0.1 to 0.3 ns short.
+     - serious
+     - SRAM clock pins are balanced as ordinary sinks. The writer decides
+       from registered state so that only the enables wait for the grant.
+       Address and write data get delay cells for the SRAM's hold time.
+     - placed and routed timing at the slow and fast corners, SRAM paths in
+       the run record
+   * - 11
+     - A die of 2940 x 2115 um is 1.39:1, and only the core was 1.4:1.
+     - minor
+     - The die is 1.4:1, recomputed from the measured cell area.
+     - floorplan check in CI
+   * - 12
+     - Nearest-to-105,000 cells can pick 2 lanes while the throughput goal
+       still asks 64 cycles per view, which 2 lanes cannot reach.
+     - minor
+     - The goal follows the chosen LANES (64 for 3, 96 for 2).
+     - the limits file after the first synthesis
+   * - 13
+     - A configuration packet that arrives after the lanes finished band A
+       was loaded into the shadow copy after the switch, so band B ran with
+       band A's geometry. A packet arriving during the switch gave a mixture,
+       and a switch at the last parallel view could come while band A's last
+       fan views were still arriving.
+     - serious
+     - The switch waits for the next band's first data beat and for every
+       lane to finish. Configuration beats are taken until that data beat and
+       held after it until the switch.
+     - ``two_bands`` run with late, racing and early packets
+   * - 14
+     - The commit check could only hold a ray in stage 2 or 3, after issue, so
+       a ray that needed the newest fan view waited up to about 100 cycles
+       inside the pipeline and its latency was not fixed.
+     - serious
+     - Before ray 0 of a parallel view issues, the lane computes the highest
+       fan view of its window and holds the queue head until that view is
+       committed. After issue a ray waits only for its grant.
+     - lane latency bench (L = 8); ``workload`` run
+   * - 15
+     - A geometry whose single parallel view fits the ring can still hang the
+       block, because the lanes work on views up to 2 x (LANES - 1) steps
+       apart while the lowest holds its window.
+     - serious
+     - The specification limits window width plus 2 x (LANES - 1) x step to
+       16 x LANES views.
+     - ``ring_limit`` run at exactly the limit
+   * - 16
+     - Holding the input at each band change until every lane finished costs
+       about 768 cycles a band at the reference geometry (66.1 cycles per
+       view where 64 are required).
+     - serious
+     - Slot numbering runs on across bands, and the next band's views are
+       written into free slots while the lanes finish. Configuration beats
+       after the next band's first data beat wait until the switch.
+     - ``band_rate`` run, ``FIGURE band_cycles_per_view``
