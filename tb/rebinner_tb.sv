@@ -1,0 +1,600 @@
+`timescale 1ns/1ps
+
+module rebinner_tb;
+
+  localparam int LANES = 3;
+  localparam int GROUPS = 2 * LANES;
+  localparam int INPUT_DEPTH = 32768;
+  localparam int OUTPUT_DEPTH = 16384;
+  localparam int MAX_BANDS = 32;
+  localparam int HANG_CYCLES = 5000;
+  localparam int TAIL_CYCLES = 300;
+
+  // clock and ports
+  real period_ns = 8.0;
+  logic clk = 1'b1;
+  logic rst_n = 1'b0;
+
+  logic [127:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tuser = 1'b0;
+  wire [64*LANES-1:0] m_axis_tdata;
+  wire [19*LANES-1:0] m_axis_tuser;
+  wire [LANES-1:0] m_axis_tvalid;
+  logic [LANES-1:0] m_axis_tready = '0;
+  wire [LANES-1:0] m_axis_tlast;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  rebinner dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // test vectors
+  logic [131:0] beats [INPUT_DEPTH];
+  logic [83:0] expect0 [OUTPUT_DEPTH];
+  logic [83:0] expect1 [OUTPUT_DEPTH];
+  logic [83:0] expect2 [OUTPUT_DEPTH];
+  logic [31:0] counts [LANES+1];
+  int input_count;
+  int expected_count [LANES];
+
+  // band structure of the loaded case
+  int bands;
+  int band_fan [MAX_BANDS];
+  int band_parallel [MAX_BANDS];
+  int band_last_beat [MAX_BANDS];
+  int beat_band [INPUT_DEPTH];
+  int beat_view [INPUT_DEPTH];
+  int lane_band_start [LANES][MAX_BANDS+1];
+
+  // run settings
+  string test;
+  string case_name;
+  int seed;
+  logic [31:0] random_state;
+  int input_percent;
+  int ready_mode [LANES];
+  int ready_percent [LANES];
+  int pause_band;
+  bit check_cadence;
+  bit strict_input_rate;
+  bit expect_high_water;
+  bit trace;
+
+  // bench state
+  longint cycle = 0;
+  bit failed = 1'b0;
+  string deferred_reason = "";
+  int band_change_stalls = 0;
+  int stall_episodes = 0;
+  int stall_run = 0;
+  int longest_stall = 0;
+  int reset_left = 0;
+  int reset_gap = 0;
+  longint reset_low_cycle = -1;
+  int next_beat = 0;
+  bit offer_open = 1'b0;
+  longint offer_cycle = -1;
+  longint first_accept_cycle = -1;
+  int received [LANES];
+  longint arrival [LANES][OUTPUT_DEPTH];
+  logic [83:0] held_beat [LANES];
+  bit held_valid [LANES];
+  longint last_progress = 0;
+  int beat_in_view = 0;
+  int data_stalls = 0;
+  int midview_stalls = 0;
+  int ready_run [LANES];
+  int ready_low_left [LANES];
+  int drop_step [LANES];
+  int watch_limit = 0;
+  longint case_start = 0;
+  int initial_reset = 4;
+
+  // transfers before each drop and drop lengths of the tready_drop run
+  int drop_after [12] = '{12, 20, 9, 30, 1, 1, 16, 2, 10, 50, 8, 24};
+  int drop_length [12] = '{1, 2, 3, 5, 1, 1, 8, 13, 24, 1, 40, 6};
+
+  // helpers
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic [83:0] expected_beat(int lane, int index);
+    case (lane)
+      0: return expect0[index];
+      1: return expect1[index];
+      default: return expect2[index];
+    endcase
+  endfunction
+
+  function automatic string describe(logic [83:0] beat);
+    return $sformatf("view %0d ray %0d tlast %0d rows %04h %04h %04h %04h",
+                     beat[82:71], beat[70:64], beat[83],
+                     beat[15:0], beat[31:16], beat[47:32], beat[63:48]);
+  endfunction
+
+  function automatic string status();
+    string text;
+    text = $sformatf("input %0d/%0d (s_axis_tready %0b)", next_beat, input_count, s_axis_tready);
+    for (int l = 0; l < LANES; l++)
+      text = {text, $sformatf(", lane %0d %0d/%0d", l, received[l], expected_count[l])};
+    return text;
+  endfunction
+
+  task automatic fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s", reason);
+      $finish;
+    end
+  endtask
+
+  // a failure that lets the run finish and print its figures
+  task automatic defer_fail(string reason);
+    if (deferred_reason == "") deferred_reason = reason;
+  endtask
+
+  function automatic string locate(int index);
+    if (index >= input_count) return "after the last beat";
+    return $sformatf("input beat %0d (band %0d, fan view %0d)", index, beat_band[index], beat_view[index]);
+  endfunction
+
+  function automatic string reset_phase();
+    if (rst_n !== 1'b1) return "with rst_n low";
+    return $sformatf("%0d cycles after the last cycle with rst_n low (must stay low for two)", cycle - reset_low_cycle);
+  endfunction
+
+  task automatic tick();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) tick();
+  endtask
+
+  // case files
+  task automatic load_case(string name);
+    string dir;
+    int total [LANES];
+    int shadow_fan, shadow_parallel, in_band, views;
+    logic [131:0] beat;
+    dir = {"tests/cases/", name};
+    case_name = name;
+    for (int k = 0; k <= LANES; k++) counts[k] = '1;
+    $readmemh({dir, "/counts.hex"}, counts);
+    if (counts[0] === '1 || counts[0] === 'x || counts[0] > INPUT_DEPTH)
+      fail($sformatf("case %s: counts.hex missing or input too long", name));
+    input_count = counts[0];
+    for (int l = 0; l < LANES; l++) begin
+      if (counts[l+1] === 'x || counts[l+1] > OUTPUT_DEPTH)
+        fail($sformatf("case %s: lane %0d count missing or too long", name, l));
+      expected_count[l] = counts[l+1];
+    end
+    $readmemh({dir, "/input.hex"}, beats, 0, input_count - 1);
+    if (expected_count[0] > 0) $readmemh({dir, "/lane0.hex"}, expect0, 0, expected_count[0] - 1);
+    if (expected_count[1] > 0) $readmemh({dir, "/lane1.hex"}, expect1, 0, expected_count[1] - 1);
+    if (expected_count[2] > 0) $readmemh({dir, "/lane2.hex"}, expect2, 0, expected_count[2] - 1);
+
+    // bands as the writer sees them
+    shadow_fan = 0;
+    shadow_parallel = 0;
+    in_band = 0;
+    views = 0;
+    bands = 0;
+    for (int l = 0; l < LANES; l++) total[l] = 0;
+    for (int k = 0; k < input_count; k++) begin
+      beat = beats[k];
+      if ($isunknown(beat)) fail($sformatf("case %s: input beat %0d unreadable", name, k));
+      beat_band[k] = bands;
+      beat_view[k] = views;
+      if (beat[129]) begin
+        if (beat[55:48] == 8'h00) shadow_fan = beat[11:0];
+        if (beat[55:48] == 8'h01) shadow_parallel = beat[11:0];
+      end else begin
+        if (!in_band) begin
+          if (bands >= MAX_BANDS) fail($sformatf("case %s: too many bands", name));
+          band_fan[bands] = shadow_fan;
+          band_parallel[bands] = shadow_parallel;
+          for (int l = 0; l < LANES; l++) lane_band_start[l][bands] = total[l];
+          for (int p = 0; p < shadow_parallel; p++) total[(p % GROUPS) / 2] += 128;
+          in_band = 1;
+          views = 0;
+        end
+        if (beat[128]) begin
+          views++;
+          if (views == band_fan[bands]) begin
+            band_last_beat[bands] = k;
+            bands++;
+            in_band = 0;
+          end
+        end
+      end
+    end
+    if (in_band) fail($sformatf("case %s: last band is incomplete", name));
+    for (int l = 0; l < LANES; l++) begin
+      lane_band_start[l][bands] = total[l];
+      if (total[l] != expected_count[l])
+        fail($sformatf("case %s: lane %0d expects %0d beats but the bands give %0d",
+                       name, l, expected_count[l], total[l]));
+    end
+    next_beat = 0;
+    beat_in_view = 0;
+    for (int l = 0; l < LANES; l++) begin
+      received[l] = 0;
+      held_valid[l] = 1'b0;
+    end
+    case_start = cycle;
+    watch_limit = 8 * input_count + 4 * (expected_count[0] + expected_count[1] + expected_count[2]) + 20000;
+  endtask
+
+  // input driver and lane ready patterns
+  function automatic bit lanes_finished_band(int band);
+    for (int l = 0; l < LANES; l++)
+      if (received[l] < lane_band_start[l][band+1]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit input_paused();
+    if (pause_band >= 0 && pause_band < bands && next_beat == band_last_beat[pause_band] + 1)
+      return !lanes_finished_band(pause_band);
+    return 1'b0;
+  endfunction
+
+  function automatic bit ready_next(int l);
+    case (ready_mode[l])
+      1: return (next_random() % 100) < ready_percent[l];
+      2: begin
+        // long runs high, then a low burst of 30 to 90 cycles
+        if (ready_low_left[l] > 0) begin
+          ready_low_left[l]--;
+          return 1'b0;
+        end
+        if ((next_random() % 1000) < 6) begin
+          ready_low_left[l] = 30 + next_random() % 61;
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+      3: begin
+        // drop after a run of transfers, so that every stage holds a ray
+        if (ready_low_left[l] > 0) begin
+          ready_low_left[l]--;
+          return 1'b0;
+        end
+        if (ready_run[l] >= drop_after[(drop_step[l] + l) % 12]) begin
+          ready_low_left[l] = drop_length[(drop_step[l] + 5 * l) % 12] - 1;
+          ready_run[l] = 0;
+          drop_step[l]++;
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+      4: return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    if (reset_left > 0) begin
+      // a beat on offer stays offered and TREADY stays high, which the block must ignore
+      rst_n <= 1'b0;
+      reset_left--;
+      offer_open = 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+      if (!offer_open) begin
+        if (next_beat < input_count && !input_paused()
+            && (input_percent >= 100 || (next_random() % 100) < input_percent)) begin
+          {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= beats[next_beat][129:0];
+          s_axis_tvalid <= 1'b1;
+          offer_open = 1'b1;
+          offer_cycle = cycle + 1;
+        end else begin
+          s_axis_tvalid <= 1'b0;
+        end
+      end
+      for (int l = 0; l < LANES; l++) m_axis_tready[l] <= ready_next(l);
+    end
+  end
+
+  // monitor, sampled at each rising edge before it takes effect
+  always @(posedge clk) begin
+    logic [83:0] got, want;
+    cycle++;
+    if (!failed) begin
+
+      // quiet ports during reset and the two cycles after
+      if (rst_n !== 1'b1 || reset_gap > 0) begin
+        if (s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready is %b in cycle %0d, %s", s_axis_tready, cycle, reset_phase()));
+        if (m_axis_tvalid !== '0)
+          fail($sformatf("m_axis_tvalid is %b in cycle %0d, %s", m_axis_tvalid, cycle, reset_phase()));
+        if (rst_n !== 1'b1) begin
+          reset_gap = 2;
+          reset_low_cycle = cycle;
+        end else begin
+          reset_gap--;
+        end
+        for (int l = 0; l < LANES; l++) held_valid[l] = 1'b0;
+        last_progress = cycle;
+        first_accept_cycle = -1;
+      end else begin
+        if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid))
+          fail($sformatf("unknown handshake in cycle %0d after reset: s_axis_tready %b m_axis_tvalid %b",
+                         cycle, s_axis_tready, m_axis_tvalid));
+
+        // input
+        if (s_axis_tvalid && !s_axis_tready && !s_axis_tuser) begin
+          if (stall_run == 0) stall_episodes++;
+          stall_run++;
+          if (stall_run > longest_stall) longest_stall = stall_run;
+          data_stalls++;
+          if (beat_in_view >= 2) midview_stalls++;
+          if (beat_band[next_beat] > 0 && beat_view[next_beat] < 2) band_change_stalls++;
+          if (strict_input_rate)
+            defer_fail($sformatf("input lost its rate: %s, beat %0d of its view, held in cycle %0d; %s",
+                                 locate(next_beat), beat_in_view, cycle, status()));
+        end
+        if (s_axis_tvalid && s_axis_tready) stall_run = 0;
+        if (s_axis_tvalid && s_axis_tready) begin
+          if (first_accept_cycle < 0) begin
+            first_accept_cycle = cycle;
+            if (offer_cycle == reset_low_cycle + 1 && cycle != reset_low_cycle + 3)
+              fail($sformatf("beat offered in the first cycle after reset accepted %0d cycles after the reset cycle, 3 expected",
+                             cycle - reset_low_cycle));
+          end
+          if (trace) $display("cycle %0d input %0d", cycle, next_beat);
+          if (pause_band >= 0 && pause_band < bands && next_beat == band_last_beat[pause_band] + 1)
+            $display("band %0d: next beat accepted in cycle %0d, after every lane had sent its last beat of the band",
+                     pause_band, cycle);
+          if (!s_axis_tuser) beat_in_view = s_axis_tlast ? 0 : beat_in_view + 1;
+          next_beat++;
+          offer_open = 1'b0;
+          last_progress = cycle;
+        end
+
+        // lanes
+        for (int l = 0; l < LANES; l++) begin
+          got = {m_axis_tlast[l], m_axis_tuser[19*l +: 19], m_axis_tdata[64*l +: 64]};
+          if (held_valid[l] && (m_axis_tvalid[l] !== 1'b1 || got !== held_beat[l]))
+            fail($sformatf("lane %0d changed a beat before it was taken, in cycle %0d: was %s, now tvalid %b %s",
+                           l, cycle, describe(held_beat[l]), m_axis_tvalid[l], describe(got)));
+          held_valid[l] = m_axis_tvalid[l] && !m_axis_tready[l];
+          held_beat[l] = got;
+          if (m_axis_tvalid[l] && m_axis_tready[l]) begin
+            if (received[l] >= expected_count[l])
+              fail($sformatf("lane %0d sent a beat beyond the %0d expected, in cycle %0d: %s",
+                             l, expected_count[l], cycle, describe(got)));
+            want = expected_beat(l, received[l]);
+            if (got !== want)
+              fail($sformatf("lane %0d beat %0d in cycle %0d: expected %s, got %s",
+                             l, received[l], cycle, describe(want), describe(got)));
+            if (trace) $display("cycle %0d lane %0d beat %0d", cycle, l, received[l]);
+            arrival[l][received[l]] = cycle;
+            received[l]++;
+            last_progress = cycle;
+            ready_run[l]++;
+          end else if (m_axis_tready[l]) begin
+            ready_run[l] = 0;
+          end
+        end
+
+        // watchdog
+        if (cycle - last_progress > HANG_CYCLES)
+          fail($sformatf("hang: no transfer for %0d cycles, case %s; %s", HANG_CYCLES, case_name, status()));
+        if (cycle - case_start > watch_limit)
+          fail($sformatf("time-out: case %s still running after %0d cycles; %s", case_name, watch_limit, status()));
+      end
+    end
+  end
+
+  // figures
+  function automatic longint view_end(int band, int p);
+    int l, pass_index;
+    l = (p % GROUPS) / 2;
+    pass_index = 2 * (p / GROUPS) + p % 2;
+    return arrival[l][lane_band_start[l][band] + 128 * pass_index + 127];
+  endfunction
+
+  task automatic report_workload();
+    int first, last;
+    longint span;
+    first = 48;
+    last = first + GROUPS * ((band_parallel[0] - first - 24) / GROUPS);
+    if (last - first < 64) fail("workload band too short for a steady-state figure");
+    span = view_end(0, last) - view_end(0, first);
+    $display("workload: %0d cycles from view %0d to view %0d, %0d data beats held",
+             span, first, last, data_stalls);
+    $display("FIGURE cycles_per_view %0d", (span + (last - first) / 2) / (last - first));
+    $display("FIGURE steady_start_ns %0d", longint'(real'(view_end(0, first)) * period_ns));
+    $display("FIGURE steady_end_ns %0d", longint'(real'(view_end(0, last)) * period_ns));
+  endtask
+
+  task automatic report_band_rate();
+    int views;
+    longint span;
+    views = 0;
+    for (int b = 1; b < bands; b++) views += band_parallel[b];
+    span = view_end(bands - 1, band_parallel[bands-1] - 1) - view_end(0, band_parallel[0] - 1);
+    $display("band_rate: %0d bands, %0d views in %0d cycles after the first band", bands, views, span);
+    $display("FIGURE band_cycles_per_view %0d", (span + views / 2) / views);
+  endtask
+
+  task automatic check_full_rate();
+    int windows, covered, gaps;
+    longint start, stop, t;
+    int p [LANES];
+    int base;
+    windows = 0;
+    covered = 0;
+    gaps = 0;
+    for (int pass_index = 0; 2 * GROUPS * (pass_index / 2) < band_parallel[0]; pass_index++) begin
+      bit all;
+      all = 1'b1;
+      start = 0;
+      stop = 64'h7fffffffffffffff;
+      for (int l = 0; l < LANES; l++) begin
+        p[l] = GROUPS * (pass_index / 2) + 2 * l + pass_index % 2;
+        if (p[l] >= band_parallel[0]) all = 1'b0;
+      end
+      if (!all) continue;
+      for (int l = 0; l < LANES; l++) begin
+        base = 128 * pass_index;
+        if (arrival[l][base] > start) start = arrival[l][base];
+        if (arrival[l][base + 127] < stop) stop = arrival[l][base + 127];
+      end
+      start += 8;
+      if (stop - start < 32) continue;
+      windows++;
+      for (int l = 0; l < LANES; l++) begin
+        base = 128 * pass_index;
+        for (int k = base + 1; k < base + 128; k++) begin
+          t = arrival[l][k];
+          if (t > start && t <= stop && arrival[l][k-1] != t - 1) gaps += int'(t - arrival[l][k-1]) - 1;
+          if (t > start && t <= stop && arrival[l][k-1] != t - 1)
+            defer_fail($sformatf("full rate: lane %0d ray %0d of view %0d came %0d cycles after the ray before, in cycle %0d, while every lane of the pass was streaming (cycles %0d to %0d)",
+                           l, k - base, p[l], t - arrival[l][k-1], t, start, stop));
+        end
+      end
+      covered += int'(stop - start) * LANES;
+    end
+    $display("full rate: %0d passes checked over %0d lane cycles, %0d cycles without a beat", windows, covered, gaps);
+    if (windows < 3) defer_fail($sformatf("full rate: only %0d passes streamed on every lane", windows));
+  endtask
+
+  // runs
+  task automatic finish_case();
+    while (next_beat < input_count || received[0] < expected_count[0]
+           || received[1] < expected_count[1] || received[2] < expected_count[2])
+      tick();
+    wait_cycles(TAIL_CYCLES);
+  endtask
+
+  task automatic reset_now();
+    reset_left = 1;
+    tick();
+  endtask
+
+  task automatic run_reset();
+
+    // lane 1 held until its queue and stages fill, then a one-cycle reset
+    wait (received[0] >= 300 && received[1] >= 200);
+    ready_mode[1] = 4;
+    wait_cycles(40);
+    ready_mode[0] = 4;
+    tick();
+    reset_now();
+    for (int l = 0; l < LANES; l++) ready_mode[l] = 0;
+    $display("reset: one cycle in cycle %0d, input at beat %0d", reset_low_cycle, next_beat);
+
+    // the same traffic again, reset in the middle of a view while the lanes stream
+    load_case("reset_before");
+    wait (next_beat >= 1500 && beat_in_view == 20);
+    reset_now();
+    $display("reset: one cycle in cycle %0d in the middle of a view", reset_low_cycle);
+
+    // the next case is offered in the first cycle after reset
+    load_case("reset");
+    wait (first_accept_cycle >= 0);
+    finish_case();
+  endtask
+
+  // settings for each run
+  task automatic configure();
+    input_percent = 100;
+    pause_band = -1;
+    check_cadence = 1'b0;
+    strict_input_rate = 1'b0;
+    expect_high_water = 1'b0;
+    initial_reset = 4;
+    case_name = test;
+    for (int l = 0; l < LANES; l++) begin
+      ready_mode[l] = 0;
+      ready_percent[l] = 100;
+      ready_run[l] = 0;
+      ready_low_left[l] = 0;
+      drop_step[l] = 0;
+    end
+    case (test)
+      "full_rate": check_cadence = 1'b1;
+      "tready_drop": for (int l = 0; l < LANES; l++) ready_mode[l] = 3;
+      "out_of_step": begin
+        input_percent = 85;
+        ready_mode[1] = 1;
+        ready_percent[1] = 60;
+        ready_mode[2] = 2;
+      end
+      "high_water": expect_high_water = 1'b1;
+      "two_bands": pause_band = 0;
+      "band_rate": strict_input_rate = 1'b1;
+      "reset": begin
+        initial_reset = 1;
+        case_name = "reset_before";
+      end
+      "workload", "remainders", "edges", "parity", "ring_limit": ;
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    random_state = 32'h2545f491 ^ seed;
+    if (random_state == 0) random_state = 1;
+    configure();
+    load_case(case_name);
+    reset_left = initial_reset;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    if (test == "reset") run_reset();
+    else finish_case();
+
+    if (check_cadence) check_full_rate();
+    if (test == "tready_drop") begin
+      $display("tready_drop: TREADY dropped %0d, %0d and %0d times after runs of transfers", drop_step[0], drop_step[1], drop_step[2]);
+      if (drop_step[0] < 20 || drop_step[1] < 20 || drop_step[2] < 20) defer_fail("tready_drop: too few drops with the lanes streaming");
+    end
+    if (test == "workload") report_workload();
+    if (test == "band_rate") report_band_rate();
+    if (expect_high_water) begin
+      $display("high water: %0d data beats held in the middle of a view", midview_stalls);
+      if (midview_stalls == 0)
+        defer_fail("the write buffer never reached its high-water mark (no data beat held in the middle of a view)");
+    end
+    $display("%s: %0d input beats, %0d %0d %0d output beats, %0d cycles",
+             test, input_count, received[0], received[1], received[2], cycle);
+    $display("input: %0d cycles with a data beat held (%0d times, longest %0d cycles), %0d of them in the middle of a view, %0d in the first two views of a later band",
+             data_stalls, stall_episodes, longest_stall, midview_stalls, band_change_stalls);
+    if (deferred_reason != "") fail(deferred_reason);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
