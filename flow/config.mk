@@ -1,0 +1,57 @@
+export DESIGN_NAME = rebinner
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/rebinner.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export MODE_SDC = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
+# libraries and corners
+# The kit's SRAM views limit A_DOUT to 6.4e-14 pF, a figure in farads in a library counted in picofarads,
+# which no load meets. The flow reads copies limited to 0.064 pF, where the delay tables end.
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS ?= $(WORK_HOME)/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
+
+# floorplan
+export START_UTILIZATION = 0.62
+export DIE_ASPECT = 1.4
+export CORE_MARGIN = 25
+-include $(WORK_HOME)/outline.mk
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export SRAM_STRIP = 170
+export SRAM_CHANNEL = 170
+export SRAM_HALO = 10
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
+export PLACE_DENSITY = 0.60
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

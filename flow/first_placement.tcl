@@ -1,0 +1,3 @@
+# after the first global placement: capture registers fixed beside the SRAMs, then scan chains by position
+source [file join [file dirname [info script]] capture.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

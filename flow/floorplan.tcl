@@ -1,0 +1,73 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# banks by instance name
+set banks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {![regexp {u_bank[_\[](\d+)} [string map {\\ {}} [$inst getName]] -> bank]} {
+        utl::error FLW 1 "SRAM [$inst getName] belongs to no bank"
+    }
+    dict set banks $bank $inst
+}
+if {[dict size $banks] != 12} {
+    utl::error FLW 2 "expected 12 banks, found [dict size $banks]"
+}
+set master [[dict get $banks 0] getMaster]
+set sram_width [expr {double([$master getWidth]) / $dbu}]
+set sram_height [expr {double([$master getHeight]) / $dbu}]
+
+# column arrangement
+set strip $::env(SRAM_STRIP)
+set channel $::env(SRAM_CHANNEL)
+set gap 10.0
+set halo $::env(SRAM_HALO)
+if {$channel < 150 || $channel > 200} {
+    utl::error FLW 3 "SRAM channel of $channel um lies outside 150 to 200 um"
+}
+set column_height [expr {6 * $sram_height + 3 * $channel + 2 * $gap}]
+if {$column_height > $core_top - $core_bottom} {
+    utl::error FLW 4 "SRAM columns of $column_height um are taller than the core"
+}
+set column_top [expr {$core_top - ($core_top - $core_bottom - $column_height) / 2}]
+set site_width 0.48
+set west_x [expr {$core_left + round($strip / $site_width) * $site_width}]
+set east_x [expr {$core_right - round(($strip + $sram_width) / $site_width) * $site_width}]
+
+# Bank k = 2 x group + parity: even banks in the west column, odd banks in the east, group 0 at the north.
+# The northern SRAM of a pair stands R0 with its pins down, the southern one MX with its pins up,
+# so that both face the channel between them.
+foreach bank [lsort -integer [dict keys $banks]] {
+    set inst [dict get $banks $bank]
+    set group [expr {$bank / 2}]
+    set pair [expr {$group / 2}]
+    set x [expr {$bank % 2 == 0 ? $west_x : $east_x}]
+    set pair_top [expr {$column_top - $pair * (2 * $sram_height + $channel + $gap)}]
+    if {$group % 2 == 0} {
+        set orientation R0
+        set y [expr {$pair_top - $sram_height}]
+    } else {
+        set orientation MX
+        set y [expr {$pair_top - 2 * $sram_height - $channel}]
+    }
+    set y [expr {round($y / 0.005) * 0.005}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "bank %2d group %d: %s at (%.2f, %.2f) %s" $bank $group [$inst getName] $x $y $orientation]
+}
+
+# halos and placement blockages
+set margin [expr {round($halo * $dbu)}]
+foreach inst [dict values $banks] {
+    odb::dbBox_create $inst $margin $margin $margin $margin
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}

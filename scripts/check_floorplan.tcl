@@ -1,0 +1,267 @@
+source $::env(FLOW_VARIABLES)
+set failures 0
+
+proc check {condition text} {
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "ok    $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# flow settings
+foreach {name target} {START_UTILIZATION 0.62 DIE_ASPECT 1.4 CORE_MARGIN 25 MAX_ROUTING_LAYER Metal5} {
+    set value [expr {[info exists ::env($name)] ? $::env($name) : "unset"}]
+    check {$value eq $target || ([string is double -strict $value] && $value == $target)} "$name is $value (target $target)"
+}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+check {[info exists ::env(MIN_ROUTING_LAYER)] && $::env(MIN_ROUTING_LAYER) in $signal_layers} \
+    "signals start on a layer of Metal1 to Metal5"
+check {[info exists ::env(SRAM_CHANNEL)] && $::env(SRAM_CHANNEL) >= 150 && $::env(SRAM_CHANNEL) <= 200} \
+    "SRAM channel setting lies within 150 to 200 um"
+
+# placed design
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_PLACED_DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+check {abs($die_width / $die_height - 1.4) < 0.002} \
+    [format "die %.2f x %.2f um is %.4f:1" $die_width $die_height [expr {$die_width / $die_height}]]
+set margins [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
+    [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
+check {[tcl::mathfunc::min {*}$margins] >= 25.0 && [tcl::mathfunc::max {*}$margins] < 29.0} \
+    "core margins of [lmap margin $margins {format %.2f $margin}] um"
+
+# Utilization as placement starts, from the floorplan's components and on the synthesized netlist's terms:
+# scan flops count at the size of the flops that they replaced, and tie cells are left out, because the
+# floorplan gives every tied pin a tie cell of its own and placement merges them again.
+source [file join [file dirname [info script]] .. flow scan_twins.tcl]
+set plain {}
+dict for {flop twin} $::scan_twins {
+    dict set plain $twin $flop
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set area 0.0
+set scanned 0.0
+set ties 0
+set in_components 0
+set file [open $::env(CHECK_FLOORPLAN_DEF)]
+while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+        if {[string match *tie* $name]} {
+            incr ties
+            continue
+        }
+        set master [$db findMaster $name]
+        set scanned [expr {$scanned + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[dict exists $plain $name]} {
+            set master [$db findMaster [dict get $plain $name]]
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+close $file
+set start [expr {$area / $core_area}]
+check {abs($start - 0.62) <= 0.02} [format "utilization %.1f%% as placement starts, %d tie cells aside" [expr {100 * $start}] $ties]
+puts [format "note  utilization %.1f%% with the scan flops" [expr {100 * $scanned / $core_area}]]
+
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "note  utilization %.1f%% after placement" [expr {100 * $area / $core_area}]]
+
+# SRAM columns
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {u_bank[_\[](\d+)} [string map {\\ {}} [$inst getName]] -> bank]} {
+        dict set banks $bank $inst
+    }
+}
+check {[lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5 6 7 8 9 10 11}} "twelve banks, 0 to 11"
+set west {}
+set east {}
+dict for {bank inst} $banks {
+    set box [$inst getBBox]
+    set group [expr {$bank / 2}]
+    set orientation [expr {$group % 2 ? "MX" : "R0"}]
+    check {[$inst getOrient] eq $orientation} "bank $bank (group $group) stands [$inst getOrient], wants $orientation"
+    check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "bank $bank is fixed"
+    dict set [expr {$bank % 2 ? "east" : "west"}] $group [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box yMax]]]
+}
+foreach side {west east} {
+    set column [set $side]
+    check {[dict size $column] == 6} "$side column holds six banks"
+    check {[llength [lsort -unique [lmap {group place} $column {lindex $place 0}]]] == 1} "$side column is aligned"
+    for {set pair 0} {$pair < 3 && [dict size $column] == 6} {incr pair} {
+        set north [dict get $column [expr {2 * $pair}]]
+        set south [dict get $column [expr {2 * $pair + 1}]]
+        set channel [expr {[lindex $north 1] - [lindex $south 2]}]
+        check {$channel >= 150 && $channel <= 200} [format "$side pair $pair faces a channel of %.2f um" $channel]
+        if {$pair < 2} {
+            set next [dict get $column [expr {2 * $pair + 2}]]
+            set gap [expr {[lindex $south 1] - [lindex $next 2]}]
+            check {abs($gap - 10.0) < 0.01} [format "$side pairs $pair and [expr {$pair + 1}] stand %.2f um apart" $gap]
+        }
+    }
+}
+if {[dict size $west] && [dict size $east]} {
+    check {[lindex [dict get $west 0] 0] < [lindex [dict get $east 0] 0]} "even banks west of odd banks"
+}
+
+# keep-outs
+dict for {bank inst} $banks {
+    set box [$inst getBBox]
+    check {[$inst getHalo] ne "NULL"} "bank $bank has a halo"
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] && [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
+            set covered 1
+        }
+    }
+    check {$covered} "bank $bank lies under a placement blockage"
+    set rows 0
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+            incr rows
+        }
+    }
+    check {$rows == 0} "no row runs under bank $bank"
+}
+
+# pin sides
+set misplaced {}
+set ports 0
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr ports
+    set name [$port getName]
+    set box [$port getBBox]
+    if {[regexp {^(s_axis_|clk$|rst_n$|scan_en$|scan_in\[)} $name]} {
+        set placed [expr {[$box xMin] == [$die xMin]}]
+    } elseif {[regexp {^(m_axis_|scan_out\[)} $name]} {
+        set placed [expr {[$box xMax] == [$die xMax]}]
+    } else {
+        set placed 0
+    }
+    foreach pin [$port getBPins] {
+        foreach shape [$pin getBoxes] {
+            if {[[$shape getTechLayer] getName] ni $signal_layers} {
+                set placed 0
+            }
+        }
+    }
+    if {!$placed} {
+        lappend misplaced $name
+    }
+}
+check {$ports > 0 && ![llength $misplaced]} "$ports ports on their edges, off side: [lrange $misplaced 0 9]"
+
+# scan chains, traced through buffers and inverters
+proc scan_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found $inst
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[scan_sinks $output]
+            }
+        }
+    }
+    foreach port [$net getBTerms] {
+        if {[string match "scan_out*" [$port getName]]} {
+            lappend found [$port getName]
+        }
+    }
+    return $found
+}
+
+set stitched {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set ending ""
+    while {$net ne "NULL"} {
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] != 1} {
+            set ending "[llength $sinks] scan loads after $length flops"
+            break
+        }
+        set sink [lindex $sinks 0]
+        if {[string match "scan_out*" $sink]} {
+            set ending $sink
+            break
+        }
+        if {[dict exists $stitched $sink]} {
+            set ending "a loop after $length flops"
+            break
+        }
+        dict set stitched $sink $chain
+        incr length
+        set net [[$sink findITerm Q] getNet]
+    }
+    check {$ending eq "scan_out\[$chain\]" && $length > 0} "chain $chain: scan_in\[$chain\] through $length flops to $ending"
+}
+set flops 0
+set plain 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        incr flops
+    } elseif {[regexp {^sg13g2_(df|dl)} $master]} {
+        incr plain
+    }
+}
+check {$plain == 0} "$plain flops without scan"
+check {$flops > 0 && [dict size $stitched] == $flops} "[dict size $stitched] of $flops scan flops on a chain"
+
+# layers: the router keeps signals to MAX_ROUTING_LAYER, checked above with the ports' layers
+set high {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+                lappend high [$net getName]
+            }
+        }
+    }
+}
+check {![llength $high]} "nothing on TopMetal2: [lrange [lsort -unique $high] 0 9]"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
