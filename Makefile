@@ -1,0 +1,51 @@
+BUILD ?= build
+THREADS ?= 8
+
+include flow/flow.mk
+include tools/sim.mk
+
+SIGNOFF_CONFIG = signoff/rebinner.toml
+SIGNOFF_OUT = $(BUILD)/signoff
+
+.PHONY: all test ci model bench mutants early slack-gate signoff clean
+
+all: place
+
+# models and vectors
+model:
+	python3 model/cycle_model.py --lanes 3
+	python3 model/cycle_model.py --lanes 2
+	python3 model/cycle_model.py --lanes 3 --bands 4
+	python3 model/cycle_model.py --lanes 3 --four-reads
+
+cases-check:
+	rm -rf $(BUILD)/cases
+	python3 model/make_cases.py --output $(BUILD)/cases
+	diff -r tests/cases $(BUILD)/cases
+
+# bench on the RTL, as the sign-off runs it
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+# constraints and taps on the placed layout
+early: $(EXPORT_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(EXPORT_DIR)/placed.def --out $(SIGNOFF_OUT)/early
+
+# negative placed slack must be listed in signoff/pending
+slack-gate: $(EXPORT_DIR)/placed.def $(FLOW_VARIABLES)
+	python3 scripts/slack_gate.py --report $(BUILD)/rebinner/placed_slack.txt --pending signoff/pending
+
+# whole sign-off, outside CI
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+test: ci
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,24 @@
+include = "signoff/rebinner.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rebinner.v"
+def = "build/flow/results/ihp-sg13g2/rebinner/base/final.def"
+gds = "build/flow/results/ihp-sg13g2/rebinner/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
