@@ -1,5 +1,5 @@
 module bank_arbiter #(
-    parameter LANES = 3
+    parameter LANES = 2
 ) (
     input                          clk,
     input                          reset,

@@ -1,5 +1,5 @@
 module lane #(
-    parameter LANES = 3,
+    parameter LANES = 2,
     parameter LANE_INDEX = 0
 ) (
     input                  clk,

@@ -1,5 +1,5 @@
 module lane_address #(
-    parameter LANES = 3
+    parameter LANES = 2
 ) (
     input                      clk,
     input                      reset,

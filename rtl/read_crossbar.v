@@ -1,5 +1,5 @@
 module read_crossbar #(
-    parameter LANES = 3
+    parameter LANES = 2
 ) (
     input  [4*LANES*64-1:0]    bank_words,
     input  [LANES*2*LANES-1:0] select,

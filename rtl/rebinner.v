@@ -1,5 +1,5 @@
 module rebinner #(
-    parameter LANES = 3
+    parameter LANES = 2
 ) (
     input                   clk,
     input                   rst_n,

@@ -1,5 +1,5 @@
 module ring_slot #(
-    parameter LANES = 3
+    parameter LANES = 2
 ) (
     // a ring of 32 views uses only the low five bits
     /* verilator lint_off UNUSEDSIGNAL */

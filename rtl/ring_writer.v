@@ -1,5 +1,5 @@
 module ring_writer #(
-    parameter LANES = 3,
+    parameter LANES = 2,
     parameter WRITE_DEPTH = 46,
     parameter WRITE_HIGH = 44,
     parameter WRITE_LOW = 34,
