@@ -3,8 +3,9 @@ Rebinner interface
 
 The rebinner has one clock, one synchronous reset, one 128-bit input stream,
 one 64-bit output stream for each lane and the scan ports. The tables below
-are for ``LANES = 3``. Every output is driven from a register, except that
-``s_axis_tready`` and ``m_axis_tvalid`` are also gated by ``rst_n``.
+give widths for any ``LANES``. This design is built with ``LANES = 2``, so
+``m_axis_tdata`` has 128 bits and ``m_axis_tuser`` 38. Every output is driven from a register or from an AND of
+registers, and no path runs from an input port to an output port.
 
 Ports
 -----
@@ -193,6 +194,7 @@ Shared resources and order
    * - credit return and a grant in one cycle
      - the returned credit is counted from the next cycle.
    * - ``rst_n`` low and any transfer
-     - no transfer takes place in any cycle with ``rst_n`` low or in the two
-       cycles after it. Beats accepted before the reset are dropped with the
-       rest of the state.
+     - no transfer takes place from the cycle after the first edge that
+       samples ``rst_n`` low until two cycles after the last such edge. A beat
+       transferred at the first such edge, and every beat accepted before it,
+       is dropped with the rest of the state.

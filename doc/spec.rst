@@ -19,7 +19,11 @@ Sizing
 ------
 
 ``LANES`` is the only parameter of the top module. It is 2 or 3, and every
-other size follows from it.
+other size follows from it. This design is built with ``LANES = 2``, the
+count that comes nearest the planned 105,000 standard cells (3 lanes gave
+138,670 cells at the first synthesis, 2 lanes 109,786). With 2 lanes the
+block has eight SRAMs and its throughput goal is one parallel view per 96
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -402,13 +406,60 @@ A band therefore uses exactly the configuration that was loaded before its
 first data beat, and the input keeps its rate across band changes when the
 ring has room for the new band's first views.
 
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - main state
+   * - ``stream_in``
+     - input register, configuration decode, beat, view and band counting,
+       holding beats during a band change
+     - input and skid registers, counters
+   * - ``geometry_regs``
+     - shadow and active geometry registers, band switch, window shifts
+     - two copies of the geometry, shift-and-add multiplier
+   * - ``ring_writer``
+     - view and slot counters, four write FIFOs, commit order, slot-free
+       rule, ``s_axis_tready`` hold
+     - 4 x 46 words of 64 bits with addresses
+   * - ``bank_arbiter``
+     - whole-lane grants in rotating order, the writer on the banks left
+       over, address and enable multiplexers
+     - rotation register
+   * - ``ring_bank``
+     - SRAM wrapper and 64-bit capture register beside the macro's outputs
+     - one SRAM, 64 flops
+   * - ``read_crossbar``
+     - four 64-bit slot multiplexers for each lane
+     - none
+   * - ``offset_generator``
+     - steps the channel offset of each ray and pushes it to the lanes
+     - knot pointer, pass and block counters
+   * - ``lane``
+     - ray queue, view window and commit wait, view position, held words and
+       bank requests, interpolation, output queue with credits
+     - 16-ray queue, four held words, 6-entry output queue
+   * - ``reset_tree``
+     - registers ``rst_n`` at the root and once more for each unit, and
+       closes the ports
+     - one flop for each unit
+   * - ``clock_gate``
+     - wrapper of ``sg13g2_slgcp_1``
+     - none
+
 Ray pipeline
 ------------
 
 The ray pipeline runs from the issue point to the output beat. Stages 1 to 3
 stall together when the lane is not granted. Stages 4 to 7 never stall. They
 carry a valid bit, and TREADY is handled by credits. Stage registers are named
-``stageN_*`` (N = 1 to 7) so that scripts find them by query.
+``stageN_*`` (N = 1 to 7) after the stage whose logic loads them, so that
+scripts find them by query. The capture register of each bank is
+``stage4_word``, and the SRAM pins are the endpoints of stage 3.
 
 .. list-table::
    :header-rows: 1
@@ -469,11 +520,17 @@ two cycles and is as long as the low pulse of ``rst_n``. The local reset opens
 every clock gate, and valid bits, pointers and counters sit on ungated clocks,
 so one cycle of local reset clears every control flop.
 
-The minimum reset is one cycle of ``rst_n`` low. ``s_axis_tready`` and every
-``m_axis_tvalid`` are low in every cycle in which ``rst_n`` is low and in the
-two cycles that follow, so no port accepts or offers a transfer while the
-logic behind it is in reset. A beat presented in the first cycle after reset
-is accepted in the third cycle after ``rst_n`` rises.
+The minimum reset is one cycle of ``rst_n`` low. The ports are closed by a
+register: ``s_axis_tready`` and every ``m_axis_tvalid`` are low from the
+cycle after the first edge that samples ``rst_n`` low until two cycles after
+the last edge that samples it low. The local reset acts within that window,
+so no port accepts or offers a transfer while the logic behind it is in
+reset. A transfer can still complete at the first edge that samples
+``rst_n`` low, before the reset has reached any unit, and the reset then drops
+it with the rest of the state. A beat presented in the first cycle after reset
+is accepted in the third cycle after ``rst_n`` rises. The ports are not gated
+by ``rst_n`` directly, because a path from ``rst_n`` to an output port would
+have only 0.96 ns between the input and output budgets.
 
 Reset clears the geometry registers (shadow and active) to zero, empties every
 queue and buffer, and marks every view as not committed. SRAM contents are
@@ -510,8 +567,9 @@ tied high.
 Floorplan
 ---------
 
-The SRAMs stand in two columns of six, split by channel parity, with the lanes
-between them. Data enters at the west and the outputs leave at the east.
+The SRAMs stand in two columns of ``2 x LANES`` (four with 2 lanes), split by
+channel parity, with the lanes between them. Data enters at the west and the
+outputs leave at the east.
 
 .. list-table::
    :header-rows: 1
@@ -521,18 +579,18 @@ between them. Data enters at the west and the outputs leave at the east.
    * - west strip
      - input register, configuration decode, even-parity write buffer
    * - west column
-     - even banks, view groups 0 to 5 from north to south
+     - even banks, view groups 0 to 3 from north to south
    * - centre band
      - offset generator, geometry registers, arbiter, crossbar multiplexers,
        lanes
    * - east column
-     - odd banks, view groups 0 to 5 from north to south
+     - odd banks, view groups 0 to 3 from north to south
    * - east strip
      - odd-parity write buffer, output queues, output ports
 
 SRAMs are never rotated, because their supply pins are vertical Metal4 stripes
-that the Metal5 straps cross. In each column the banks form three facing
-pairs: the northern SRAM of a pair is placed R0 (pins down) and the southern
+that the Metal5 straps cross. In each column the banks form facing pairs (groups 0 and 1, and groups 2
+and 3): the northern SRAM of a pair is placed R0 (pins down) and the southern
 one MX (pins up), so both face a shared channel that holds their capture
 registers, address and data drivers. The pairs stand back to back with a
 10 um gap.
