@@ -3,6 +3,7 @@ THREADS ?= 8
 
 include flow/flow.mk
 include tools/sim.mk
+include checks.mk
 
 SIGNOFF_CONFIG = signoff/rebinner.toml
 SIGNOFF_OUT = $(BUILD)/signoff

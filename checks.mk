@@ -1,0 +1,77 @@
+include tools/checks.mk
+
+# inputs: the flow's latest netlist and reports, the sign-off's layout and drop analysis
+CHECK_DIR = $(BUILD)/checks
+CHECK_NETLIST ?= $(EXPORT_DIR)/placed.v
+COPY_REPORT ?= $(REPORTS)/3_copies.rpt
+SIGNOFF_DEF ?= $(RESULTS)/final.def
+CHECK_GDS ?= $(RESULTS)/6_final.gds
+IR_DIR ?= $(SIGNOFF_OUT)/rebinner/ir
+CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+CHECK_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_RUN = timeout 600
+
+# limits; the reset lasts the minimum of one cycle and one of margin
+LOAD_LIMIT = 24
+RESET_CYCLES = 2
+IDLE_CYCLES = 200
+# scan_out is left out: in functional mode it shows the last flop of a chain, which holds data, not control.
+RESET_WATCH = s_axis_tready m_axis_tvalid m_axis_tlast
+
+.PHONY: check-flop-loads check-copies check-current-density check-top-metal2 checks-selftest
+
+# cell inputs behind every flop output, through buffers and inverters
+check-flop-loads:
+	$(CHECK_RUN) python3 scripts/flop_loads.py --netlist $(CHECK_NETLIST) --lef $(CELL_LEFS) --limit $(LOAD_LIMIT)
+
+# register copies that placement made, against the limit and the netlist
+check-copies:
+	$(CHECK_RUN) python3 scripts/copy_report.py --report $(COPY_REPORT) --netlist $(CHECK_NETLIST) --lef $(CELL_LEFS) \
+		--limit $(LOAD_LIMIT)
+
+# supply currents of the sign-off's drop analysis against the technology LEF's limits
+check-current-density:
+	$(CHECK_RUN) python3 scripts/current_density.py --ir $(IR_DIR) --def $(SIGNOFF_DEF) --tech-lef $(CHECK_TECH_LEF) \
+		--lef $(CELL_LEFS)
+
+check-top-metal2:
+	$(CHECK_RUN) $(KLAYOUT_PYTHON) scripts/no_top_metal2.py --gds $(CHECK_GDS) --map $(LAYER_MAP)
+
+# every check on prepared inputs: each must fail on its bad ones with the expected message, and pass
+# on the small good ones
+SELFTEST = $(CHECK_DIR)/selftest
+
+# $(call selftest,CASE,TARGET,passes|fails,MESSAGE,SETTINGS)
+define selftest
+if $(MAKE) -s --no-print-directory $(2) CHECK_DIR=$(SELFTEST)/$(1) $(5) > $(SELFTEST)/$(1).log 2>&1; \
+	then ended=passes; else ended=fails; fi; \
+	printf '%-22s %-6s on %-18s %s\n' $(2) $$ended $(1) \
+		"$$(grep -m1 -E 'FAIL|FATAL' $(SELFTEST)/$(1).log || grep -E 'PASS|^[a-z_0-9]+: ' $(SELFTEST)/$(1).log | tail -1)"; \
+	if [ $$ended != $(3) ] || ! grep -q '$(4)' $(SELFTEST)/$(1).log; then echo $(1) >> $(SELFTEST)/wrong; fi
+endef
+
+checks-selftest:
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)
+	$(CHECK_RUN) $(KLAYOUT_PYTHON) scripts/selftest_inputs.py --netlist $(CHECK_NETLIST) --output $(SELFTEST)
+	@$(call selftest,scan_enable_off,check-scan-flush,fails,FLUSH FAIL,CHECK_NETLIST=$(SELFTEST)/scan_enable_off.v)
+	@$(call selftest,flush_timeout,check-scan-flush,fails,timed out,SIM_TIMEOUT=0.2)
+	@$(call selftest,reset_unknown,check-reset,fails,s_axis_tready = x,CHECK_NETLIST=$(SELFTEST)/reset_unknown.v)
+	@$(call selftest,loads_good,check-flop-loads,passes,at most 24 loads,CHECK_NETLIST=$(SELFTEST)/loads_good.v)
+	@$(call selftest,loads_bad,check-flop-loads,fails,drive more than 24,CHECK_NETLIST=$(SELFTEST)/loads_bad.v)
+	@$(call selftest,copies_good,check-copies,passes,within 24 loads,CHECK_NETLIST=$(SELFTEST)/loads_good.v COPY_REPORT=$(SELFTEST)/copies_good.rpt)
+	@$(call selftest,copies_over,check-copies,fails,above 24,CHECK_NETLIST=$(SELFTEST)/loads_good.v COPY_REPORT=$(SELFTEST)/copies_over.rpt)
+	@$(call selftest,copies_missing,check-copies,fails,not in the netlist,CHECK_NETLIST=$(SELFTEST)/loads_good.v COPY_REPORT=$(SELFTEST)/copies_missing.rpt)
+	@$(call selftest,copies_closing,check-copies,fails,no closing count,CHECK_NETLIST=$(SELFTEST)/loads_good.v COPY_REPORT=$(SELFTEST)/copies_closing.rpt)
+	@$(call selftest,copies_absent,check-copies,fails,no copy report,CHECK_NETLIST=$(SELFTEST)/loads_good.v COPY_REPORT=$(SELFTEST)/absent.rpt)
+	@$(call selftest,ir_good,check-current-density,passes,at most 0.83,IR_DIR=$(SELFTEST)/ir_good SIGNOFF_DEF=$(SELFTEST)/strap.def)
+	@$(call selftest,ir_over,check-current-density,fails,exceed their current limit,IR_DIR=$(SELFTEST)/ir_over SIGNOFF_DEF=$(SELFTEST)/strap.def)
+	@$(call selftest,ir_header,check-current-density,fails,has the columns,IR_DIR=$(SELFTEST)/ir_header SIGNOFF_DEF=$(SELFTEST)/strap.def)
+	@$(call selftest,ir_absent,check-current-density,fails,no current files,IR_DIR=$(SELFTEST)/absent SIGNOFF_DEF=$(SELFTEST)/strap.def)
+	@$(call selftest,metal_good,check-top-metal2,passes,no shape,CHECK_GDS=$(SELFTEST)/metal_good.gds)
+	@$(call selftest,metal_bad,check-top-metal2,fails,lie on TopMetal2,CHECK_GDS=$(SELFTEST)/metal_bad.gds)
+	@$(call selftest,metal_absent,check-top-metal2,fails,cannot read,CHECK_GDS=$(SELFTEST)/absent.gds)
+	@if [ -s $(SELFTEST)/wrong ]; then echo "checks-selftest: unexpected results for $$(cat $(SELFTEST)/wrong | xargs)"; exit 1; fi
+	@echo "checks-selftest: every check fails on its bad inputs and passes on its good ones"
