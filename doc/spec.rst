@@ -185,8 +185,10 @@ difference has 17 bits, the product 29 bits, and ``sat16`` clamps to 0 to
 2. ``x1 = step(W(i+1, j), W(i+1, j+1), wc)``,
 3. ``result = step(x0, x1, wv)``.
 
-Because ``w`` is below 4096, the clamp never acts on valid input. It is kept
-as the exact statement of the arithmetic.
+Because ``w`` is below 4096, the sum always lies between ``x`` and ``y``, so
+the clamp never acts and the RTL builds no logic for it. A SAT proof over all
+16-bit words and 12-bit weights shows that the result without the clamp is
+equal.
 
 View window and zero rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,14 +485,14 @@ scripts find them by query. The capture register of each bank is
        capture register beside the macro
      - 7.2 ns
    * - 5
-     - crossbar wire, bank or held-word select, order swap, first half of the
-       two channel steps
+     - crossbar wire, bank or held-word select, order swap, the differences
+       of the two channel steps
      - 5.5 ns
    * - 6
-     - second half of the channel steps, first half of the view step
+     - products and sums of the two channel steps
      - 6.0 ns
    * - 7
-     - second half of the view step, saturation, output queue write
+     - the whole view step, output queue write
      - 6.0 ns
 
 Latency

@@ -8,9 +8,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import rebinner_model as model
 
-LANES = 3
+LANES = 2
 INPUT_DEPTH = 32768
-OUTPUT_DEPTH = 16384
+OUTPUT_DEPTH = 24576
 MAX_BANDS = 32
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -24,8 +24,10 @@ reference model and is rewritten by ``python3 model/make_cases.py``. Do not
 edit the files by hand.
 
 Each case folder holds the input stream (``input.hex``), the expected beats of
-each lane (``lane0.hex`` to ``lane2.hex``) and the beat counts
-(``counts.hex``). The testbench reads them with ``$readmemh`` and runs the
+each lane (``lane0.hex`` and ``lane1.hex``), the beat counts (``counts.hex``)
+and, for each view of each lane in output order, the input beat that completes
+the last fan view of its window (``release.hex``, all ones for an empty
+window). The testbench reads them with ``$readmemh`` and runs the
 case of the same name, except that the ``reset`` run also plays
 ``reset_before`` and breaks it off with a reset.
 """
@@ -60,15 +62,17 @@ class Stream:
                    for _ in range(model.CHANNELS)]
         return model.data_beats(samples)
 
-    def band(self, late=None, next_band=None):
+    def band(self, late=None, next_band=None, view_beats=model.BEATS_PER_VIEW):
         """one band at the shadow geometry
 
         Fields in late go in after the band's first data beat, those in next_band in the
-        middle of its last view. Both apply to the band after."""
+        middle of its last view. Both apply to the band after. A view of fewer beats ends
+        early with TLAST and leaves the slot's other channels as they were."""
         registers = model.copy_registers(self.shadow)
         self.bands.append(registers)
         for index in range(registers["fan_views"]):
-            beats = self.view()
+            beats = self.view()[:view_beats]
+            beats[-1] = (0, 1, beats[-1][2])
             if index == 0 and late:
                 self.beats.append(beats[0])
                 self.write(**late)
@@ -128,9 +132,9 @@ def tready_drop():
 
 
 def high_water():
-    # three lanes on the same two views while the writer fills their groups
+    # both lanes on the same two views while the writer fills their groups
     stream = Stream(4)
-    stream.configure(reference(fan_views=48, parallel_views=48, ratio=0, step=683, start=fixed(0.5)))
+    stream.configure(reference(fan_views=48, parallel_views=48, ratio=0, step=1024, start=fixed(0.5)))
     stream.band()
     stream.write(fan_views=30, parallel_views=12, ratio=12288, step=4096, start=fixed(12.0))
     stream.band()
@@ -164,7 +168,7 @@ def two_bands():
     stream.band()
 
     # band C's packet while the lanes finish B, and band D's after C's first data beat
-    stream.configure(reference(fan_views=40, parallel_views=31, ratio=16384, centre=fixed(66.0),
+    stream.configure(reference(fan_views=40, parallel_views=31, ratio=14336, centre=fixed(66.0),
                                step=fixed(0.5), start=fixed(10.25)))
     stream.band(late=dict(fan_views=32, parallel_views=18, ratio=12288, step=fixed(1.125), start=fixed(3.0) + 100))
     stream.band()
@@ -190,6 +194,11 @@ def edges():
     # one fan view
     stream.configure(reference(fan_views=1, parallel_views=2, ratio=0, start=0))
     stream.band()
+
+    # views of one beat, so that the global view count passes 8192 and wraps before the last bands
+    stream.configure(reference(fan_views=4095, parallel_views=1, ratio=0, start=0))
+    for _ in range(4):
+        stream.band(view_beats=1)
 
     # channels below 0 and above 127
     stream.configure(reference(fan_views=24, parallel_views=12, centre=fixed(58.0), start=fixed(6.0)))
@@ -218,14 +227,16 @@ def out_of_step():
 
 def ring_limit():
     stream = Stream(10)
-    stream.configure(reference(fan_views=64, parallel_views=64, ratio=21504))
+    stream.configure(reference(fan_views=64, parallel_views=64, ratio=14336))
     stream.band()
     return stream
 
 
 def band_rate():
+    # two fan views a parallel view and half the view shift, so that the input sets the rate
+    # and the ring has room for each band's first views
     stream = Stream(11)
-    stream.configure(reference(fan_views=48, parallel_views=48))
+    stream.configure(reference(fan_views=48, parallel_views=24, step=fixed(2.0), ratio=6144))
     stream.band()
     for start in (fixed(0.25), fixed(0.5)):
         stream.write(start=start)
@@ -242,8 +253,13 @@ def reset_before():
 
 
 def reset():
+    # ray 0 reads channels 126 and 127, the last word of its newest view, while the writer
+    # still drains the words that the other lane held back
     stream = Stream(13)
-    stream.configure(reference(fan_views=36, parallel_views=24, start=fixed(6.0)))
+    registers = reference(fan_views=36, parallel_views=24, ratio=0, start=fixed(0.5))
+    registers["value"] = [fixed(63 - 4 * knot) for knot in range(model.KNOTS)]
+    registers["slope"] = [fixed(-1.0)] * (model.KNOTS - 1)
+    stream.configure(registers)
     stream.band()
     return stream
 
@@ -263,6 +279,41 @@ CASES_BY_NAME = {
     "reset_before": reset_before,
     "reset": reset,
 }
+
+
+# input beat that releases each lane view: the last beat of fan view hi(p), or none for an empty window
+
+def release_beats(stream):
+    last_beats = []
+    views = None
+    for index, (user, last, _) in enumerate(stream.beats):
+        if user:
+            continue
+        if views is None:
+            views = []
+            last_beats.append(views)
+        if last:
+            views.append(index)
+            if len(views) == stream.bands[len(last_beats) - 1]["fan_views"]:
+                views = None
+    releases = [[] for _ in range(LANES)]
+    for registers, views in zip(stream.bands, last_beats):
+        shift_min, shift_max = model.window_shifts(registers)
+        for lanes in model.passes(registers["parallel_views"], LANES):
+            for lane, view in enumerate(lanes):
+                if view is None:
+                    continue
+                low, high = model.window(model.base(registers, view), shift_min, shift_max,
+                                         registers["fan_views"])
+                releases[lane].append(views[high] if low <= high else None)
+    return releases
+
+
+def write_releases(directory, releases):
+    with open(directory / "release.hex", "w") as file:
+        for views in releases:
+            for index in views:
+                file.write(f"{0xFFFFFFFF if index is None else index:08x}\n")
 
 
 # checks on the stimulus
@@ -296,7 +347,7 @@ def check(name, stream, results):
     if name == "remainders":
         found = {registers["parallel_views"] % (2 * LANES) for registers in stream.bands}
         if found != set(range(2 * LANES)):
-            raise SystemExit("remainders: not every parallel view count modulo 6 is covered")
+            raise SystemExit(f"remainders: not every parallel view count modulo {2 * LANES} is covered")
     if name == "parity":
         found = set()
         for registers in stream.bands:
@@ -308,22 +359,25 @@ def check(name, stream, results):
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", type=Path, default=CASES, help="folder of the cases (default: tests/cases)")
     arguments = parser.parse_args()
+    cases = arguments.output
     names = arguments.names or list(CASES_BY_NAME)
     for name in names:
         if name not in CASES_BY_NAME:
             raise SystemExit(f"unknown case {name}")
 
-    CASES.mkdir(parents=True, exist_ok=True)
-    (CASES / "README.rst").write_text(README)
+    cases.mkdir(parents=True, exist_ok=True)
+    (cases / "README.rst").write_text(README)
     for name in names:
         stream = CASES_BY_NAME[name]()
         results = model.run(stream.beats, LANES)
         check(name, stream, results)
-        directory = CASES / name
+        directory = cases / name
         if directory.exists():
             shutil.rmtree(directory)
         model.write_case(directory, stream.beats, results)
+        write_releases(directory, release_beats(stream))
         print(f"{name}: {len(stream.bands)} bands, {len(stream.beats)} input beats, "
               + ", ".join(f"lane {lane} {len(beats)}" for lane, beats in enumerate(results)))
     return 0

@@ -56,9 +56,11 @@ module lane #(
     reg  [19:0]        issue_offset;
     reg  [6:0]         issue_ray;
     wire               view_ready;
-    wire [24:0]        stage1_view_base;
-    wire [14:0]        stage1_view_low;
-    wire [14:0]        stage1_view_high;
+    wire [25:0]        stage1_view_base;
+    wire [14:0]        stage1_low_limit;
+    wire [14:0]        stage1_low_limit_next;
+    wire [14:0]        stage1_high_limit;
+    wire [14:0]        stage1_high_limit_next;
     wire [11:0]        stage1_view_index;
     wire [13:0]        stage1_view_need;
     wire [36:0]        product;
@@ -112,11 +114,14 @@ module lane #(
     wire [63:0]        lower_view;
     wire [63:0]        upper_view;
     reg                stage6_valid;
-    reg  [63:0]        stage6_word_a;
+    reg  [63:0]        stage6_lower_view;
+    reg  [63:0]        stage6_upper_view;
     reg  [11:0]        stage6_view_weight;
     reg  [18:0]        stage6_user;
 
     wire [63:0]        result;
+
+    genvar             row;
 
     // band view 0, its ring slot above its global view number
     assign base_number = band_base[13:0];
@@ -158,6 +163,7 @@ module lane #(
         .dmin(dmin),
         .dmax(dmax),
         .base_number(base_number),
+        .base_slot(base_slot),
         .band_start(band_start),
         .committed_next(committed_next),
         .advance(advance),
@@ -171,8 +177,10 @@ module lane #(
         .ray_count(ray_count),
         .view_ready(view_ready),
         .stage1_view_base(stage1_view_base),
-        .stage1_view_low(stage1_view_low),
-        .stage1_view_high(stage1_view_high),
+        .stage1_low_limit(stage1_low_limit),
+        .stage1_low_limit_next(stage1_low_limit_next),
+        .stage1_high_limit(stage1_high_limit),
+        .stage1_high_limit_next(stage1_high_limit_next),
         .stage1_view_index(stage1_view_index),
         .stage1_view_need(stage1_view_need),
         .finished(finished),
@@ -208,11 +216,12 @@ module lane #(
         .stage1_channel(stage1_channel),
         .stage1_ray(stage1_ray),
         .stage1_view_base(stage1_view_base),
-        .stage1_view_low(stage1_view_low),
-        .stage1_view_high(stage1_view_high),
+        .stage1_low_limit(stage1_low_limit),
+        .stage1_low_limit_next(stage1_low_limit_next),
+        .stage1_high_limit(stage1_high_limit),
+        .stage1_high_limit_next(stage1_high_limit_next),
         .stage1_view_index(stage1_view_index),
         .stage1_view_need(stage1_view_need),
-        .base_slot(base_slot),
         .stage2_request(stage2_request),
         .request_address(request_address),
         .stage2_select(stage2_select),
@@ -316,16 +325,7 @@ module lane #(
         stage5_user <= stage4_user;
     end
 
-    // stage 6: channel steps and view difference
-    linear_step stage6_view_step (
-        .clk(clk),
-        .first(lower_view),
-        .second(upper_view),
-        .first_held(stage6_word_a),
-        .weight_held(stage6_view_weight),
-        .result(result)
-    );
-
+    // stage 6: channel steps
     always @(posedge clk) begin
         if (reset)
             stage6_valid <= 1'b0;
@@ -334,12 +334,29 @@ module lane #(
     end
 
     always @(posedge clk) begin
-        stage6_word_a <= lower_view;
+        stage6_lower_view <= lower_view;
+        stage6_upper_view <= upper_view;
         stage6_view_weight <= stage5_view_weight;
         stage6_user <= stage5_user;
     end
 
-    // stage 7: view step into the output queue
+    // stage 7: view difference and step into the output queue
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : view_step
+            wire signed [16:0] difference;
+            // the sign bit of the product and the fraction bits of the sum are not read
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire signed [28:0] weighted;
+            wire [27:0]        total;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign difference = $signed({1'b0, stage6_upper_view[16*row +: 16]}) - $signed({1'b0, stage6_lower_view[16*row +: 16]});
+            assign weighted = $signed({1'b0, stage6_view_weight}) * difference;
+            assign total = {stage6_lower_view[16*row +: 16], 12'h800} + weighted[27:0];
+            assign result[16*row +: 16] = total[27:12];
+        end
+    endgenerate
+
     output_queue u_output (
         .clk(clk),
         .reset(reset),

@@ -7,12 +7,13 @@ module lane_address #(
     input      [20:0]          stage1_shift,
     input      [20:0]          stage1_channel,
     input      [6:0]           stage1_ray,
-    input      [24:0]          stage1_view_base,
-    input      [14:0]          stage1_view_low,
-    input      [14:0]          stage1_view_high,
+    input      [25:0]          stage1_view_base,
+    input      [14:0]          stage1_low_limit,
+    input      [14:0]          stage1_low_limit_next,
+    input      [14:0]          stage1_high_limit,
+    input      [14:0]          stage1_high_limit_next,
     input      [11:0]          stage1_view_index,
     input      [13:0]          stage1_view_need,
-    input      [5:0]           base_slot,
     output reg [4*LANES-1:0]   stage2_request,
     output     [4*LANES*9-1:0] request_address,
     output reg [2*LANES-1:0]   stage2_select,
@@ -43,8 +44,8 @@ module lane_address #(
     wire [25:0] position;
     wire [13:0] view;
     wire [8:0]  channel;
-    wire [14:0] view_wide;
-    wire [14:0] view_wide_next;
+    wire [26:0] shift_wide;
+    wire [11:0] base_fraction;
     wire [3:0]  present;
     wire [12:0] slot_position;
     wire [2:0]  group_lower;
@@ -69,22 +70,26 @@ module lane_address #(
     wire [GROUPS-1:0] upper_group_hot;
     wire [2*LANES-1:0] select;
 
-    // view position and channel position
-    assign position = {stage1_view_base[24], stage1_view_base} - {{5{stage1_shift[20]}}, stage1_shift};
+    // Position and channel position. The base carries the slot offset of the band, so the integer part
+    // of the position is the slot position of view i + 1. The held words compare it in place of the
+    // view number, because every ray of a view has the same offset.
+    assign position = stage1_view_base - {{5{stage1_shift[20]}}, stage1_shift};
     assign view = position[25:12];
     assign channel = stage1_channel[20:12];
 
     // zero rule: window and channel range
-    assign view_wide = {view[13], view};
-    assign view_wide_next = view_wide + 15'd1;
-    assign present[0] = ($signed(view_wide) >= $signed(stage1_view_low)) & ($signed(view_wide) <= $signed(stage1_view_high));
-    assign present[1] = ($signed(view_wide_next) >= $signed(stage1_view_low)) & ($signed(view_wide_next) <= $signed(stage1_view_high));
+    assign shift_wide = {{6{stage1_shift[20]}}, stage1_shift};
+    assign base_fraction = stage1_view_base[11:0];
+    assign present[0] = ($signed(shift_wide) <= $signed({stage1_low_limit, base_fraction}))
+        & ($signed(shift_wide) > $signed({stage1_high_limit, base_fraction}));
+    assign present[1] = ($signed(shift_wide) <= $signed({stage1_low_limit_next, base_fraction}))
+        & ($signed(shift_wide) > $signed({stage1_high_limit_next, base_fraction}));
     assign present[2] = channel[8:7] == 2'b00;
     assign present[3] = ((channel[8:7] == 2'b00) & (channel[6:0] != 7'h7f)) | (&channel);
 
     // ring slots of views i + 1 and i. A ray that reads a word has i + 1 in 0 to 4095, so the
-    // slot is taken from i + 1 and a 13-bit sum, and the slot of i is the one before it.
-    assign slot_position = {7'd0, base_slot} + view[12:0] + 13'd1;
+    // slot position of i + 1 stays below 8192, and the slot of i is the one before it.
+    assign slot_position = position[24:12];
 
     ring_slot #(.LANES(LANES)) u_slot (
         .position(slot_position),

@@ -12,6 +12,7 @@ module lane_view #(
     input      [20:0] dmin,
     input      [20:0] dmax,
     input      [13:0] base_number,
+    input      [5:0]  base_slot,
     input             band_start,
     input      [13:0] committed_next,
     input             advance,
@@ -24,9 +25,11 @@ module lane_view #(
     input      [13:0] stage2_need,
     output     [6:0]  ray_count,
     output            view_ready,
-    output reg [24:0] stage1_view_base,
-    output reg [14:0] stage1_view_low,
-    output reg [14:0] stage1_view_high,
+    output reg [25:0] stage1_view_base,
+    output reg [14:0] stage1_low_limit,
+    output reg [14:0] stage1_low_limit_next,
+    output reg [14:0] stage1_high_limit,
+    output reg [14:0] stage1_high_limit_next,
     output reg [11:0] stage1_view_index,
     output reg [13:0] stage1_view_need,
     output            finished,
@@ -66,6 +69,10 @@ module lane_view #(
     wire [14:0] low_unclamped;
     wire [14:0] high_unclamped;
     wire [14:0] last_view;
+    wire [14:0] base_integer;
+    wire [25:0] slot_offset;
+    wire [14:0] low_limit;
+    wire [14:0] high_limit;
     wire [11:0] need_low;
     wire [13:0] commit_offset;
     wire        high_committed;
@@ -159,11 +166,23 @@ module lane_view #(
             ready_flag <= next_computed & (next_empty | high_committed);
     end
 
+    // The base moves up by the slot position of band view 1, so that the integer part of the position
+    // in stage 2 is the slot position of view i + 1. The window turns into limits on the view shift,
+    // which stage 2 compares without waiting for the position: view i is at or above lo when the
+    // shift is at most {low_limit, base fraction}, and at or below hi when it is above {high_limit,
+    // base fraction}.
+    assign base_integer = {{2{next_base[24]}}, next_base[24:12]};
+    assign slot_offset = {8'd0, base_slot + 6'd1, 12'd0};
+    assign low_limit = base_integer - next_low;
+    assign high_limit = base_integer - next_high - 15'd1;
+
     always @(posedge front_clk) begin
         if (take_ready) begin
-            stage1_view_base <= next_base;
-            stage1_view_low <= next_low;
-            stage1_view_high <= next_high;
+            stage1_view_base <= {next_base[24], next_base} + slot_offset;
+            stage1_low_limit <= low_limit;
+            stage1_low_limit_next <= low_limit + 15'd1;
+            stage1_high_limit <= high_limit;
+            stage1_high_limit_next <= high_limit + 15'd1;
             stage1_view_index <= next_index;
             stage1_view_need <= next_need;
         end

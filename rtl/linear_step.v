@@ -13,23 +13,22 @@ module linear_step (
 
     generate
         for (row = 0; row < 4; row = row + 1) begin : rows
-            wire signed [28:0] product;
-            // the fraction bits of the sum only carry into the result
+            // the sign bit of the product and the fraction bits of the sum are not read
             /* verilator lint_off UNUSEDSIGNAL */
-            wire signed [30:0] total;
+            wire signed [28:0] product;
+            wire [27:0]        total;
             /* verilator lint_on UNUSEDSIGNAL */
-            wire signed [18:0] unclamped;
 
             // first half: difference
             always @(posedge clk) begin
                 difference[row] <= $signed({1'b0, second[16*row +: 16]}) - $signed({1'b0, first[16*row +: 16]});
             end
 
-            // second half: the rounding constant sits below the held word
+            // Second half: the rounding constant sits below the held word. A weight below 4096 keeps
+            // the sum between the two words, so the saturation never acts and is left out.
             assign product = $signed({1'b0, weight_held}) * difference[row];
-            assign total = $signed({3'b000, first_held[16*row +: 16], 12'h800}) + {{2{product[28]}}, product};
-            assign unclamped = total[30:12];
-            assign result[16*row +: 16] = unclamped[18] ? 16'h0000 : (|unclamped[17:16] ? 16'hffff : unclamped[15:0]);
+            assign total = {first_held[16*row +: 16], 12'h800} + product[27:0];
+            assign result[16*row +: 16] = total[27:12];
         end
     endgenerate
 

@@ -15,6 +15,7 @@ module output_queue (
 );
 
     localparam DEPTH = 6;
+    localparam [2:0] LAST_ENTRY = DEPTH - 2;
 
     reg [63:0] stage7_head_data;
     reg [18:0] stage7_head_user;
@@ -29,36 +30,53 @@ module output_queue (
     reg [2:0]  credits;
     reg        credit_flag;
 
+    reg [63:0] oldest_data;
+    reg [18:0] oldest_user;
+    reg        oldest_last;
+
     wire       transfer;
+    wire       stored;
     wire       head_free;
-    wire       to_head;
-    wire       to_entry;
-    wire       from_entry;
+    wire       store;
+    wire       take;
     wire [2:0] credits_kept;
 
-    assign transfer = stage7_head_valid & ready;
-    assign head_free = ~stage7_head_valid | ready;
-    assign from_entry = head_free & (waiting != 3'd0);
-    assign to_head = head_free & (waiting == 3'd0) & write;
-    assign to_entry = write & ~to_head;
+    integer    index;
 
-    // the head register drives the port and counts as one of the entries
-    always @(posedge clk) begin
-        if (head_free) begin
-            if (waiting != 3'd0) begin
-                stage7_head_data <= stage7_entry_data[read_pointer];
-                stage7_head_user <= stage7_entry_user[read_pointer];
-                stage7_head_last <= stage7_entry_last[read_pointer];
-            end else begin
-                stage7_head_data <= write_data;
-                stage7_head_user <= write_user;
-                stage7_head_last <= write_last;
+    // The head drives the port and counts as one of the entries. A beat goes to the entries
+    // unless the whole queue is empty, so TREADY only enables the head and steps the read pointer.
+    assign transfer = stage7_head_valid & ready;
+    assign stored = waiting != 3'd0;
+    assign head_free = ~stage7_head_valid | ready;
+    assign store = write & (stage7_head_valid | stored);
+    assign take = head_free & (stored | store);
+
+    // oldest entry
+    always @* begin
+        oldest_data = stage7_entry_data[0];
+        oldest_user = stage7_entry_user[0];
+        oldest_last = stage7_entry_last[0];
+        for (index = 1; index < DEPTH - 1; index = index + 1) begin
+            if (read_pointer == index[2:0]) begin
+                oldest_data = stage7_entry_data[index];
+                oldest_user = stage7_entry_user[index];
+                oldest_last = stage7_entry_last[index];
             end
         end
     end
 
+    // with no entry waiting the head loads the beat straight from the write, also one that is
+    // stored and taken in the same cycle
     always @(posedge clk) begin
-        if (to_entry) begin
+        if (head_free) begin
+            stage7_head_data <= stored ? oldest_data : write_data;
+            stage7_head_user <= stored ? oldest_user : write_user;
+            stage7_head_last <= stored ? oldest_last : write_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (store) begin
             stage7_entry_data[write_pointer] <= write_data;
             stage7_entry_user[write_pointer] <= write_user;
             stage7_entry_last[write_pointer] <= write_last;
@@ -74,12 +92,12 @@ module output_queue (
             waiting <= 3'd0;
         end else begin
             if (head_free)
-                stage7_head_valid <= to_head | from_entry;
-            if (to_entry)
-                write_pointer <= write_pointer == DEPTH - 2 ? 3'd0 : write_pointer + 3'd1;
-            if (from_entry)
-                read_pointer <= read_pointer == DEPTH - 2 ? 3'd0 : read_pointer + 3'd1;
-            waiting <= waiting + {2'd0, to_entry} - {2'd0, from_entry};
+                stage7_head_valid <= stored | write;
+            if (store)
+                write_pointer <= write_pointer == LAST_ENTRY ? 3'd0 : write_pointer + 3'd1;
+            if (take)
+                read_pointer <= read_pointer == LAST_ENTRY ? 3'd0 : read_pointer + 3'd1;
+            waiting <= waiting + {2'd0, store} - {2'd0, take};
         end
     end
 

@@ -37,7 +37,6 @@ module rebinner #(
     // reset
     wire [UNITS-1:0]         unit_reset;
     wire                     port_enable;
-    wire                     port_open;
 
     // input side
     wire                     stream_ready;
@@ -119,11 +118,10 @@ module rebinner #(
         .port_enable(port_enable)
     );
 
-    // no transfer while rst_n is low or in the two cycles after
-    assign port_open = rst_n && port_enable;
-    assign s_axis_tready = stream_ready && port_open;
-    assign m_axis_tvalid = lane_tvalid & {LANES{port_open}};
-    assign lane_tready = m_axis_tready & {LANES{port_open}};
+    // ports closed during reset
+    assign s_axis_tready = stream_ready && port_enable;
+    assign m_axis_tvalid = lane_tvalid & {LANES{port_enable}};
+    assign lane_tready = m_axis_tready & {LANES{port_enable}};
 
     assign scan_out = 16'd0;
 

@@ -19,8 +19,9 @@ module reset_tree #(
         unit_reset <= {UNITS{root_reset}};
     end
 
-    // the ports stay closed while the root holds reset and for the cycle after,
-    // which together with rst_n itself covers the two cycles before the units clear
+    // The ports close from the first edge that samples rst_n low and stay closed while the root
+    // and the leaves hold reset. rst_n reaches them through this register alone, to keep it off
+    // any path to an output port.
     always @(posedge clk) begin
         port_enable <= rst_n && !root_reset;
     end

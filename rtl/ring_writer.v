@@ -14,7 +14,7 @@ module ring_writer #(
     input      [5:0]             beat_pair,
     input                        beat_last,
     input                        beat_band_first,
-    output reg                   writer_ready,
+    output                       writer_ready,
     output                       input_hold,
     output reg                   start_ok,
     output                       band_hold,
@@ -310,19 +310,17 @@ module ring_writer #(
     // the input port closes for the whole priority window, so it takes the state before its register
     assign input_hold = priority_next;
 
+    // Outside priority every buffer holds fewer than WRITE_HIGH words, which leaves room for the beat
+    // in the incoming register and one more as long as WRITE_HIGH stays below WRITE_DEPTH.
+    assign writer_ready = !write_priority;
+
     always @(posedge clk) begin
         if (reset) begin
             buffer_valid <= {4*DEPTH{1'b0}};
             write_priority <= 1'b0;
-            writer_ready <= 1'b0;
         end else begin
             buffer_valid <= valid_next;
             write_priority <= priority_next;
-            // room for the beat in the incoming register and one more
-            if (view_count_next[0])
-                writer_ready <= !priority_next && !valid_next[2*DEPTH+DEPTH-2] && !valid_next[3*DEPTH+DEPTH-2];
-            else
-                writer_ready <= !priority_next && !valid_next[DEPTH-2] && !valid_next[DEPTH+DEPTH-2];
         end
     end
 

@@ -2,7 +2,7 @@
 
 module lane_latency_tb;
 
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int BANKS = 4 * LANES;
   localparam int GROUPS = 2 * LANES;
   localparam int RING = 16 * LANES;
@@ -25,12 +25,12 @@ module lane_latency_tb;
   logic band_start = 1'b0;
   logic push = 1'b0;
   logic [19:0] push_offset = '0;
-  logic [11:0] committed_next = '0;
+  logic [13:0] committed_next = '0;
   logic grant_enable = 1'b0;
   logic m_axis_tready = 1'b0;
 
   wire queue_full, finished, need_valid, request_valid, credit_available;
-  wire [11:0] need;
+  wire [13:0] need;
   wire [BANKS-1:0] request;
   wire [BANKS*9-1:0] request_address;
   wire [2*LANES-1:0] crossbar_select;
@@ -52,7 +52,7 @@ module lane_latency_tb;
     .centre(19'(CENTRE)),
     .dmin(21'd0),
     .dmax(21'd0),
-    .band_base(12'd0),
+    .band_base(20'd0),
     .band_start(band_start),
     .push(push),
     .push_offset(push_offset),
@@ -247,7 +247,7 @@ module lane_latency_tb;
   task automatic check_held(int index, int cycles, int low, string what);
     for (int k = 0; k < cycles; k++) begin
       tick();
-      if (k >= 8 && (need_valid !== 1'b1 || need !== 12'(low)))
+      if (k >= 8 && (need_valid !== 1'b1 || need !== 14'(low)))
         fail($sformatf("%s: need %0d (valid %b) while ray %0d waits, %0d expected",
                        what, need, need_valid, index % 128, low));
       if (granted > index) fail($sformatf("%s: ray %0d of view %0d issued before view %0d was committed",
@@ -278,12 +278,12 @@ module lane_latency_tb;
     band_start = 1'b0;
     grant_enable = 1'b1;
     m_axis_tready = 1'b1;
-    committed_next = 12'd6;
+    committed_next = 14'd6;
     check_held(0, 40, 5, "first view");
     if (!queue_full) fail("queue_full low with 16 rays pushed and the head held");
 
     // ray 0 goes through without a stall once view 6 commits
-    committed_next = 12'd7;
+    committed_next = 14'd7;
     check_latency(0, "first ray of the band");
     check_cadence(0, 60);
 
@@ -306,7 +306,7 @@ module lane_latency_tb;
 
     // the next view waits for view 7
     check_held(128, 30, 6, "second view");
-    committed_next = 12'd8;
+    committed_next = 14'd8;
     check_latency(128, "first ray of the second view");
     check_cadence(128, 255);
 

@@ -2,10 +2,10 @@
 
 module rebinner_tb;
 
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int GROUPS = 2 * LANES;
   localparam int INPUT_DEPTH = 32768;
-  localparam int OUTPUT_DEPTH = 16384;
+  localparam int OUTPUT_DEPTH = 24576;
   localparam int MAX_BANDS = 32;
   localparam int HANG_CYCLES = 5000;
   localparam int TAIL_CYCLES = 300;
@@ -51,7 +51,7 @@ module rebinner_tb;
   logic [131:0] beats [INPUT_DEPTH];
   logic [83:0] expect0 [OUTPUT_DEPTH];
   logic [83:0] expect1 [OUTPUT_DEPTH];
-  logic [83:0] expect2 [OUTPUT_DEPTH];
+  logic [31:0] releases [LANES*OUTPUT_DEPTH/128];
   logic [31:0] counts [LANES+1];
   int input_count;
   int expected_count [LANES];
@@ -88,14 +88,19 @@ module rebinner_tb;
   int stall_run = 0;
   int longest_stall = 0;
   int reset_left = 0;
-  int reset_gap = 0;
+  bit reset_seen = 1'b0;
+  bit low_last = 1'b0;
+  bit low_before = 1'b0;
+  longint first_low_cycle = -1;
   longint reset_low_cycle = -1;
+  int edge_transfers = 0;
   int next_beat = 0;
   bit offer_open = 1'b0;
   longint offer_cycle = -1;
   longint first_accept_cycle = -1;
   int received [LANES];
   longint arrival [LANES][OUTPUT_DEPTH];
+  longint accepted [INPUT_DEPTH];
   logic [83:0] held_beat [LANES];
   bit held_valid [LANES];
   longint last_progress = 0;
@@ -124,8 +129,7 @@ module rebinner_tb;
   function automatic logic [83:0] expected_beat(int lane, int index);
     case (lane)
       0: return expect0[index];
-      1: return expect1[index];
-      default: return expect2[index];
+      default: return expect1[index];
     endcase
   endfunction
 
@@ -162,8 +166,10 @@ module rebinner_tb;
   endfunction
 
   function automatic string reset_phase();
-    if (rst_n !== 1'b1) return "with rst_n low";
-    return $sformatf("%0d cycles after the last cycle with rst_n low (must stay low for two)", cycle - reset_low_cycle);
+    if (rst_n !== 1'b1)
+      return $sformatf("with rst_n low, %0d cycles after the first edge that sampled it low (closed from the cycle after it)",
+                       cycle - first_low_cycle);
+    return $sformatf("%0d cycles after the last edge that sampled rst_n low (closed for two)", cycle - reset_low_cycle);
   endfunction
 
   task automatic tick();
@@ -196,7 +202,12 @@ module rebinner_tb;
     $readmemh({dir, "/input.hex"}, beats, 0, input_count - 1);
     if (expected_count[0] > 0) $readmemh({dir, "/lane0.hex"}, expect0, 0, expected_count[0] - 1);
     if (expected_count[1] > 0) $readmemh({dir, "/lane1.hex"}, expect1, 0, expected_count[1] - 1);
-    if (expected_count[2] > 0) $readmemh({dir, "/lane2.hex"}, expect2, 0, expected_count[2] - 1);
+    views = 0;
+    for (int l = 0; l < LANES; l++) views += expected_count[l] / 128;
+    for (int k = 0; k < views; k++) releases[k] = 'x;
+    if (views > 0) $readmemh({dir, "/release.hex"}, releases, 0, views - 1);
+    for (int k = 0; k < views; k++)
+      if ($isunknown(releases[k])) fail($sformatf("case %s: release.hex missing or short", name));
 
     // bands as the writer sees them
     shadow_fan = 0;
@@ -242,12 +253,14 @@ module rebinner_tb;
     end
     next_beat = 0;
     beat_in_view = 0;
+    offer_open = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       received[l] = 0;
       held_valid[l] = 1'b0;
     end
     case_start = cycle;
-    watch_limit = 8 * input_count + 4 * (expected_count[0] + expected_count[1] + expected_count[2]) + 20000;
+    watch_limit = 8 * input_count + 20000;
+    for (int l = 0; l < LANES; l++) watch_limit += 4 * expected_count[l];
   endtask
 
   // input driver and lane ready patterns
@@ -297,47 +310,43 @@ module rebinner_tb;
     endcase
   endfunction
 
+  // the source goes on offering through reset and every TREADY keeps its value, which the block must ignore
   always @(negedge clk) begin
-    if (reset_left > 0) begin
-      // a beat on offer stays offered and TREADY stays high, which the block must ignore
-      rst_n <= 1'b0;
-      reset_left--;
-      offer_open = 1'b0;
-    end else begin
-      rst_n <= 1'b1;
-      if (!offer_open) begin
-        if (next_beat < input_count && !input_paused()
-            && (input_percent >= 100 || (next_random() % 100) < input_percent)) begin
-          {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= beats[next_beat][129:0];
-          s_axis_tvalid <= 1'b1;
-          offer_open = 1'b1;
-          offer_cycle = cycle + 1;
-        end else begin
-          s_axis_tvalid <= 1'b0;
-        end
+    bit hold;
+    hold = reset_left > 0;
+    rst_n <= !hold;
+    if (hold) reset_left--;
+    if (!offer_open) begin
+      if (next_beat < input_count && !input_paused()
+          && (input_percent >= 100 || (next_random() % 100) < input_percent)) begin
+        {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= beats[next_beat][129:0];
+        s_axis_tvalid <= 1'b1;
+        offer_open = 1'b1;
+        offer_cycle = cycle + 1;
+      end else begin
+        s_axis_tvalid <= 1'b0;
       end
-      for (int l = 0; l < LANES; l++) m_axis_tready[l] <= ready_next(l);
     end
+    if (!hold)
+      for (int l = 0; l < LANES; l++) m_axis_tready[l] <= ready_next(l);
   end
 
   // monitor, sampled at each rising edge before it takes effect
   always @(posedge clk) begin
     logic [83:0] got, want;
+    bit low_now;
     cycle++;
+    low_now = rst_n !== 1'b1;
+    if (low_now && !low_last) first_low_cycle = cycle;
     if (!failed) begin
 
-      // quiet ports during reset and the two cycles after
-      if (rst_n !== 1'b1 || reset_gap > 0) begin
-        if (s_axis_tready !== 1'b0)
+      // ports closed from the cycle after the first edge that samples rst_n low until two cycles
+      // after the last; nothing is judged before the first reset
+      if (!reset_seen || low_last || low_before) begin
+        if (reset_seen && s_axis_tready !== 1'b0)
           fail($sformatf("s_axis_tready is %b in cycle %0d, %s", s_axis_tready, cycle, reset_phase()));
-        if (m_axis_tvalid !== '0)
+        if (reset_seen && m_axis_tvalid !== '0)
           fail($sformatf("m_axis_tvalid is %b in cycle %0d, %s", m_axis_tvalid, cycle, reset_phase()));
-        if (rst_n !== 1'b1) begin
-          reset_gap = 2;
-          reset_low_cycle = cycle;
-        end else begin
-          reset_gap--;
-        end
         for (int l = 0; l < LANES; l++) held_valid[l] = 1'b0;
         last_progress = cycle;
         first_accept_cycle = -1;
@@ -363,14 +372,19 @@ module rebinner_tb;
           if (first_accept_cycle < 0) begin
             first_accept_cycle = cycle;
             if (offer_cycle == reset_low_cycle + 1 && cycle != reset_low_cycle + 3)
-              fail($sformatf("beat offered in the first cycle after reset accepted %0d cycles after the reset cycle, 3 expected",
+              fail($sformatf("beat offered in the first cycle after reset accepted %0d cycles after the last edge with rst_n low, 3 expected",
                              cycle - reset_low_cycle));
           end
           if (trace) $display("cycle %0d input %0d", cycle, next_beat);
+          if (low_now) begin
+            $display("reset: input beat %0d taken at the first edge with rst_n low, in cycle %0d", next_beat, cycle);
+            edge_transfers++;
+          end
           if (pause_band >= 0 && pause_band < bands && next_beat == band_last_beat[pause_band] + 1)
             $display("band %0d: next beat accepted in cycle %0d, after every lane had sent its last beat of the band",
                      pause_band, cycle);
           if (!s_axis_tuser) beat_in_view = s_axis_tlast ? 0 : beat_in_view + 1;
+          accepted[next_beat] = cycle;
           next_beat++;
           offer_open = 1'b0;
           last_progress = cycle;
@@ -393,6 +407,10 @@ module rebinner_tb;
               fail($sformatf("lane %0d beat %0d in cycle %0d: expected %s, got %s",
                              l, received[l], cycle, describe(want), describe(got)));
             if (trace) $display("cycle %0d lane %0d beat %0d", cycle, l, received[l]);
+            if (low_now) begin
+              $display("reset: lane %0d beat %0d sent at the first edge with rst_n low, in cycle %0d", l, received[l], cycle);
+              edge_transfers++;
+            end
             arrival[l][received[l]] = cycle;
             received[l]++;
             last_progress = cycle;
@@ -409,6 +427,32 @@ module rebinner_tb;
           fail($sformatf("time-out: case %s still running after %0d cycles; %s", case_name, watch_limit, status()));
       end
     end
+    if (low_now) begin
+      reset_seen = 1'b1;
+      reset_low_cycle = cycle;
+    end
+    low_before = low_last;
+    low_last = low_now;
+  end
+
+  // every output comes from a register, so nothing moves when the inputs change between edges
+  logic [LANES*85:0] port_snapshot;
+
+  function automatic logic [LANES*85:0] ports();
+    return {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata};
+  endfunction
+
+  always @(posedge clk) begin
+    #(period_ns / 8.0);
+    port_snapshot = ports();
+  end
+
+  always @(negedge clk) begin
+    #(period_ns / 8.0);
+    if (reset_seen && !failed && ports() !== port_snapshot)
+      fail($sformatf("outputs changed between clock edges in cycle %0d, after the inputs changed (rst_n %b): s_axis_tready %b to %b, m_axis_tvalid %b to %b",
+                     cycle, rst_n, port_snapshot[LANES*85], s_axis_tready,
+                     port_snapshot[LANES*85-1 -: LANES], m_axis_tvalid));
   end
 
   // figures
@@ -441,6 +485,42 @@ module rebinner_tb;
     span = view_end(bands - 1, band_parallel[bands-1] - 1) - view_end(0, band_parallel[0] - 1);
     $display("band_rate: %0d bands, %0d views in %0d cycles after the first band", bands, views, span);
     $display("FIGURE band_cycles_per_view %0d", (span + views / 2) / views);
+  endtask
+
+  // a lane view whose window ends with the newest fan view starts a fixed time after that view's last
+  // beat, when every lane had sent its previous view and nothing else holds ray 0
+  task automatic measure_release(output int waits, output longint shortest, output longint longest);
+    int first_release, index;
+    longint released, delay;
+    bit clear;
+    waits = 0;
+    shortest = 64'h7fffffffffffffff;
+    longest = -1;
+    first_release = 0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < bands; b++)
+        for (int j = 1; lane_band_start[l][b] + 128 * j < lane_band_start[l][b+1]; j++) begin
+          index = first_release + (lane_band_start[l][b] + 128 * j) / 128;
+          if (releases[index] === '1) continue;
+          released = accepted[releases[index]];
+          clear = 1'b1;
+          for (int m = 0; m < LANES; m++)
+            if (lane_band_start[m][b] + 128 * j <= lane_band_start[m][b+1]
+                && arrival[m][lane_band_start[m][b] + 128 * j - 1] >= released)
+              clear = 1'b0;
+          if (!clear) continue;
+          delay = arrival[l][lane_band_start[l][b] + 128 * j] - released;
+          waits++;
+          if (delay < shortest) shortest = delay;
+          if (delay > longest) longest = delay;
+          if (trace) $display("release: lane %0d band %0d view %0d of the lane, ray 0 %0d cycles after beat %0d",
+                              l, b, j, delay, releases[index]);
+        end
+      first_release += expected_count[l] / 128;
+    end
+    if (waits == 0) $display("release: no lane view waited for its last fan view");
+    else $display("release: %0d lane views waited for their last fan view, ray 0 followed its last beat by %0d to %0d cycles",
+                  waits, shortest, longest);
   endtask
 
   task automatic check_full_rate();
@@ -486,16 +566,21 @@ module rebinner_tb;
   endtask
 
   // runs
+  function automatic bit lanes_done();
+    for (int l = 0; l < LANES; l++)
+      if (received[l] < expected_count[l]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic finish_case();
-    while (next_beat < input_count || received[0] < expected_count[0]
-           || received[1] < expected_count[1] || received[2] < expected_count[2])
-      tick();
+    while (next_beat < input_count || !lanes_done()) tick();
     wait_cycles(TAIL_CYCLES);
   endtask
 
-  task automatic reset_now();
-    reset_left = 1;
-    tick();
+  task automatic reset_now(int cycles);
+    reset_left = cycles;
+    edge_transfers = 0;
+    wait_cycles(cycles);
   endtask
 
   task automatic run_reset();
@@ -506,15 +591,21 @@ module rebinner_tb;
     wait_cycles(40);
     ready_mode[0] = 4;
     tick();
-    reset_now();
+    reset_now(1);
     for (int l = 0; l < LANES; l++) ready_mode[l] = 0;
     $display("reset: one cycle in cycle %0d, input at beat %0d", reset_low_cycle, next_beat);
 
     // the same traffic again, reset in the middle of a view while the lanes stream
     load_case("reset_before");
     wait (next_beat >= 1500 && beat_in_view == 20);
-    reset_now();
-    $display("reset: one cycle in cycle %0d in the middle of a view", reset_low_cycle);
+    reset_now(1);
+    $display("reset: one cycle in cycle %0d in the middle of a view, %0d transfers at its edge", reset_low_cycle, edge_transfers);
+
+    // three cycles of reset while the source keeps offering and every TREADY stays high
+    load_case("reset_before");
+    wait (next_beat >= 700 && beat_in_view == 41);
+    reset_now(3);
+    $display("reset: three cycles up to cycle %0d, %0d transfers at the first edge", reset_low_cycle, edge_transfers);
 
     // the next case is offered in the first cycle after reset
     load_case("reset");
@@ -543,18 +634,23 @@ module rebinner_tb;
       "tready_drop": for (int l = 0; l < LANES; l++) ready_mode[l] = 3;
       "out_of_step": begin
         input_percent = 85;
+        ready_mode[0] = 2;
         ready_mode[1] = 1;
         ready_percent[1] = 60;
-        ready_mode[2] = 2;
       end
       "high_water": expect_high_water = 1'b1;
-      "two_bands": pause_band = 0;
+      "two_bands": begin
+        pause_band = 0;
+        input_percent = 90;
+      end
       "band_rate": strict_input_rate = 1'b1;
+      "remainders", "edges", "parity": input_percent = 90;
+      "ring_limit": input_percent = 95;
       "reset": begin
         initial_reset = 1;
         case_name = "reset_before";
       end
-      "workload", "remainders", "edges", "parity", "ring_limit": ;
+      "workload": ;
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -576,10 +672,23 @@ module rebinner_tb;
     if (test == "reset") run_reset();
     else finish_case();
 
+    begin
+      int waits;
+      longint shortest, longest;
+      measure_release(waits, shortest, longest);
+
+      // the input sets the rate, so the writer has no backlog and every release takes the same path
+      if (test == "band_rate" && waits < 8)
+        defer_fail($sformatf("band_rate: only %0d lane views waited for the input", waits));
+      if (test == "band_rate" && longest - shortest > 8)
+        defer_fail($sformatf("band_rate: ray 0 of a released view followed the last beat of its window by %0d to %0d cycles, more than 8 apart",
+                             shortest, longest));
+    end
     if (check_cadence) check_full_rate();
     if (test == "tready_drop") begin
-      $display("tready_drop: TREADY dropped %0d, %0d and %0d times after runs of transfers", drop_step[0], drop_step[1], drop_step[2]);
-      if (drop_step[0] < 20 || drop_step[1] < 20 || drop_step[2] < 20) defer_fail("tready_drop: too few drops with the lanes streaming");
+      $display("tready_drop: TREADY dropped %0d and %0d times after runs of transfers", drop_step[0], drop_step[1]);
+      for (int l = 0; l < LANES; l++)
+        if (drop_step[l] < 20) defer_fail("tready_drop: too few drops with the lanes streaming");
     end
     if (test == "workload") report_workload();
     if (test == "band_rate") report_band_rate();
@@ -588,8 +697,8 @@ module rebinner_tb;
       if (midview_stalls == 0)
         defer_fail("the write buffer never reached its high-water mark (no data beat held in the middle of a view)");
     end
-    $display("%s: %0d input beats, %0d %0d %0d output beats, %0d cycles",
-             test, input_count, received[0], received[1], received[2], cycle);
+    $display("%s: %0d input beats, %0d and %0d output beats, %0d cycles",
+             test, input_count, received[0], received[1], cycle);
     $display("input: %0d cycles with a data beat held (%0d times, longest %0d cycles), %0d of them in the middle of a view, %0d in the first two views of a later band",
              data_stalls, stall_episodes, longest_stall, midview_stalls, band_change_stalls);
     if (deferred_reason != "") fail(deferred_reason);
