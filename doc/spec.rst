@@ -186,9 +186,8 @@ difference has 17 bits, the product 29 bits, and ``sat16`` clamps to 0 to
 3. ``result = step(x0, x1, wv)``.
 
 Because ``w`` is below 4096, the sum always lies between ``x`` and ``y``, so
-the clamp never acts and the RTL builds no logic for it. A SAT proof over all
-16-bit words and 12-bit weights shows that the result without the clamp is
-equal.
+the clamp never acts and the RTL builds no logic for it. The reference model
+applies the clamp, and every bench run compares the two bit for bit.
 
 View window and zero rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
