@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+
 BUILD ?= build
 THREADS ?= 8
 
@@ -8,7 +10,10 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/rebinner.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: all test ci model bench mutants early slack-gate signoff clean
+.PHONY: all test check ci model bench mutants early slack-gate signoff clean
+
+# continuous integration: the bench with coverage and mutants beside the flow, then the layout's checks
+CHECK_STEPS = +mutants sim-latency cases-check place early check-floorplan slack-gate equiv-place checks-selftest
 
 all: place
 
@@ -29,21 +34,24 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/mutants
 
 # constraints and taps on the placed layout
 early: $(EXPORT_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(EXPORT_DIR)/placed.def --out $(SIGNOFF_OUT)/early
 
 # negative placed slack must be listed in signoff/pending
-slack-gate: $(EXPORT_DIR)/placed.def $(FLOW_VARIABLES)
-	python3 scripts/slack_gate.py --report $(BUILD)/rebinner/placed_slack.txt --pending signoff/pending
+slack-gate: stage-slack
+	python3 scripts/slack_gate.py --report $(EXPORT_DIR)/placed_slack.txt --pending signoff/pending --key placed_setup_slack
 
 # whole sign-off, outside CI
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
-test: ci
+check:
+	bash scripts/run_steps.sh $(CHECK_STEPS)
+
+test: check
 
 ci:
 	bash .ci/run

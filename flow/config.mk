@@ -16,6 +16,7 @@ export FLOW_SCAN_FREE = 1
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_VIEWS ?= $(WORK_HOME)/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export CORNERS = slow fast
@@ -41,17 +42,34 @@ export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# placement
+# placement, then copies of registers with too many loads and the scan enable tree
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/last_placement.tcl
+# Register copies (flow/clone.tcl) stay off until a copied netlist is proved equal to the RTL: set
+# REGISTER_LOAD_LIMIT = 24 to run them.
 
 # clock tree
+# The kit's fanout limit of 8 holds on clock nets too. CTS_ARGS replaces the flow's own options, so
+# the cluster size and buffer distance are repeated there, with a bound on skew that the tree builder
+# would otherwise spend on data paths. The buffer distance holds at every level of the tree: at 160 um
+# it built 42 to 50 levels and 4 ns of latency, so it is set to bind only the root's long spans.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 1000
+export CTS_MAX_SKEW = 0.2
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# Extracted wires came out up to 0.15 ns slower than global routing's estimate, so repair keeps a margin.
+export SETUP_SLACK_MARGIN = 0.1
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

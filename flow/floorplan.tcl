@@ -17,9 +17,19 @@ foreach inst [$block getInsts] {
     }
     dict set banks $bank $inst
 }
-if {[dict size $banks] != 12} {
-    utl::error FLW 2 "expected 12 banks, found [dict size $banks]"
+
+# Each lane brings four banks, two facing pairs in each column.
+set lanes [llength [lsearch -all -glob [lmap port [$block getBTerms] {$port getName}] {m_axis_tvalid*}]]
+set count [expr {4 * $lanes}]
+set expected {}
+for {set bank 0} {$bank < $count} {incr bank} {
+    lappend expected $bank
 }
+if {$lanes == 0 || [lsort -integer [dict keys $banks]] ne $expected} {
+    utl::error FLW 2 "expected banks 0 to [expr {$count - 1}] for $lanes lanes, found [lsort -integer [dict keys $banks]]"
+}
+set groups [expr {$count / 2}]
+set pairs [expr {$groups / 2}]
 set master [[dict get $banks 0] getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
@@ -32,7 +42,7 @@ set halo $::env(SRAM_HALO)
 if {$channel < 150 || $channel > 200} {
     utl::error FLW 3 "SRAM channel of $channel um lies outside 150 to 200 um"
 }
-set column_height [expr {6 * $sram_height + 3 * $channel + 2 * $gap}]
+set column_height [expr {$groups * $sram_height + $pairs * $channel + ($pairs - 1) * $gap}]
 if {$column_height > $core_top - $core_bottom} {
     utl::error FLW 4 "SRAM columns of $column_height um are taller than the core"
 }
@@ -70,4 +80,17 @@ foreach inst [dict values $banks] {
     set box [$inst getBBox]
     odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
+# Soft blockages keep the placer's logic out of the channels, whose tracks the SRAMs' own nets need to
+# reach the centre band. Capture registers are fixed there later, and repair buffers may still enter.
+foreach bank [lsort -integer [dict keys $banks]] {
+    if {($bank / 2) % 2} {
+        continue
+    }
+    set north [[dict get $banks $bank] getBBox]
+    set south [[dict get $banks [expr {$bank + 2}]] getBBox]
+    set blockage [odb::dbBlockage_create $block [$north xMin] [expr {[$south yMax] + $margin}] \
+        [$north xMax] [expr {[$north yMin] - $margin}]]
+    $blockage setSoft
 }

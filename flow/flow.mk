@@ -11,20 +11,42 @@ ORFS = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
        -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
 SRAM_VIEWS = $(addprefix $(LAYOUT_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/rebinner.v constraints/func.sdc flow/config.mk flow/outline.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/rebinner.v constraints/func.sdc flow/outline.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_twins.tcl flow/scan_swap.tcl flow/pins.tcl \
                    flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/first_placement.tcl flow/capture.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = flow/first_placement.tcl flow/capture.tcl flow/scan_stitch.tcl flow/last_placement.tcl flow/clone.tcl \
+               flow/scan_enable.tcl
+CTS_INPUTS = flow/cts.tcl constraints/func.sdc
+GRT_INPUTS = flow/global_route.tcl
+ROUTE_INPUTS = flow/detail_route.tcl
 
-.PHONY: floorplan place placed-def picture check-floorplan stage-slack
+# A stage is redone when its inputs or the flow's values of its settings change.
+FLOORPLAN_SETTINGS = DESIGN_NAME PLATFORM SDC_FILE MODE_SDC FLOW_SCAN_FREE ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES \
+                     FAST_LIB_FILES CORNERS DONT_USE_CELLS START_UTILIZATION DIE_ASPECT CORE_MARGIN MAKE_TRACKS \
+                     FASTROUTE_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS MACRO_PLACEMENT_TCL SRAM_STRIP SRAM_CHANNEL \
+                     SRAM_HALO MACRO_PLACE_HALO TAPCELL_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS = PLACE_DENSITY POST_GLOBAL_PLACE_SKIP_IO_TCL POST_DETAIL_PLACE_TCL REGISTER_LOAD_LIMIT CORNERS
+CTS_SETTINGS = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CORNERS
+GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN
+ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL FILL_CELLS DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT
+FINISH_SETTINGS = ADDITIONAL_GDS USE_FILL
+settings = $(shell $(ORFS) $(addprefix print-,$(1)) 2>/dev/null)
+
+.PHONY: floorplan place cts grt route finish gds layout placed-def picture check-floorplan stage-slack
 floorplan: $(LAYOUT_DIR)/floorplan.done
 place: $(LAYOUT_DIR)/place.done
+cts: $(LAYOUT_DIR)/cts.done
+grt: $(LAYOUT_DIR)/grt.done
+route: $(LAYOUT_DIR)/route.done
+finish: $(LAYOUT_DIR)/finish.done
+gds: $(LAYOUT_DIR)/gds.done
+layout: $(EXPORT_DIR)/routed.def $(EXPORT_DIR)/routed.v $(RESULTS)/final.def $(RESULTS)/6_final.gds
 placed-def: $(EXPORT_DIR)/placed.def
 picture: $(EXPORT_DIR)/placed.png
 
 # floorplan: outline from the measured area, SRAMs, pins, scan swap, grid
 $(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/rebinner.v FORCE
-	$(call stamp,$@,$(FLOORPLAN_INPUTS))
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(call settings,$(FLOORPLAN_SETTINGS)))
 
 $(LAYOUT_DIR)/floorplan.done: $(LAYOUT_DIR)/floorplan.sha
 	rm -f $(RESULTS)/[12]_* $(LOGS)/[12]_* $(LOGS)/outline.log $(REPORTS)/[12]_* $(LAYOUT_DIR)/outline.mk
@@ -40,21 +62,68 @@ $(LAYOUT_DIR)/floorplan.done: $(LAYOUT_DIR)/floorplan.sha
 	$(ORFS) floorplan
 	touch $@
 
-# placement: scan chains stitched after the first global placement
+# placement: scan chains stitched after the first global placement, register copies at the end
 $(LAYOUT_DIR)/place.sha: $(LAYOUT_DIR)/floorplan.done FORCE
-	$(call stamp,$@,$(PLACE_INPUTS) $(RESULTS)/2_floorplan.odb)
+	$(call stamp,$@,$(PLACE_INPUTS) $(RESULTS)/2_floorplan.odb,$(call settings,$(PLACE_SETTINGS)))
 
 $(LAYOUT_DIR)/place.done: $(LAYOUT_DIR)/place.sha
 	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_*
 	$(ORFS) -o $(abspath $(RESULTS))/2_floorplan.odb -o $(abspath $(RESULTS))/2_floorplan.sdc place
 	touch $@
 
+# clock tree, then the mode's constraints again and timing repair
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/place.done FORCE
+	$(call stamp,$@,$(CTS_INPUTS) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc,$(call settings,$(CTS_SETTINGS)))
+
+$(LAYOUT_DIR)/cts.done: $(LAYOUT_DIR)/cts.sha
+	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
+	$(ORFS) do-cts
+	touch $@
+
+# global routing with repair and antenna diodes
+$(LAYOUT_DIR)/grt.sha: $(LAYOUT_DIR)/cts.done FORCE
+	$(call stamp,$@,$(GRT_INPUTS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc,$(call settings,$(GRT_SETTINGS)))
+
+$(LAYOUT_DIR)/grt.done: $(LAYOUT_DIR)/grt.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(LOGS)/5_* $(REPORTS)/5_* $(REPORTS)/congestion*
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# fill cells, detailed routing
+$(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/grt.done FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS) $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc,$(call settings,$(ROUTE_SETTINGS)))
+
+$(LAYOUT_DIR)/route.done: $(LAYOUT_DIR)/route.sha
+	rm -f $(RESULTS)/5_[23]_* $(RESULTS)/5_route.* $(LOGS)/5_[23]_* $(REPORTS)/5_route_drc*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final database, DEF, netlist and parasitics
+$(LAYOUT_DIR)/finish.sha: $(LAYOUT_DIR)/route.done FORCE
+	$(call stamp,$@,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,$(call settings,$(FINISH_SETTINGS)))
+
+$(LAYOUT_DIR)/finish.done: $(LAYOUT_DIR)/finish.sha
+	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_*
+	$(ORFS) do-finish
+	touch $@
+
+# GDS merged with the cells' and the SRAMs' layouts
+$(LAYOUT_DIR)/gds.done: $(LAYOUT_DIR)/finish.done
+	$(ORFS) do-gds
+	touch $@
+
+$(RESULTS)/6_final.gds: $(LAYOUT_DIR)/gds.done
+
+$(RESULTS)/final.def: $(LAYOUT_DIR)/finish.done
+	cp $(RESULTS)/6_final.def $@
+
 # the flow's settings for scripts of the project
 FLOW_VARIABLES = $(LAYOUT_DIR)/settings.tcl
-FLOW_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES PLATFORM_DIR MODE_SDC START_UTILIZATION DIE_ASPECT \
-                CORE_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_CHANNEL SRAM_HALO SETUP_SLACK_MARGIN
+FLOW_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES CORNERS RCX_RULES PLATFORM_DIR MODE_SDC \
+                START_UTILIZATION DIE_ASPECT CORE_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_CHANNEL SRAM_HALO \
+                SETUP_SLACK_MARGIN
 
-$(FLOW_VARIABLES): $(LAYOUT_DIR)/floorplan.done
+$(FLOW_VARIABLES): $(LAYOUT_DIR)/floorplan.done flow/config.mk
 	$(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/p' > $@
 
 # placed layout for the early sign-off, the checks and the picture
@@ -77,7 +146,19 @@ $(EXPORT_DIR)/placed.v: $(LAYOUT_DIR)/place.done
 	$(ORFS) 3_place.odb.v
 	cp $(RESULTS)/3_place.odb.v $@
 
-$(EXPORT_DIR)/placed.png: $(EXPORT_DIR)/placed.def $(FLOW_VARIABLES) flow/picture.tcl
+# routed layout and netlist
+$(EXPORT_DIR)/routed.def: $(LAYOUT_DIR)/finish.done
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.def $@
+
+EQUIV_NETLIST_route = $(EXPORT_DIR)/routed.v
+$(EQUIV_DIR)/route/inputs.sha: $(EXPORT_DIR)/routed.v
+
+$(EXPORT_DIR)/routed.v: $(LAYOUT_DIR)/finish.done
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+$(EXPORT_DIR)/%.png: $(EXPORT_DIR)/%.def $(FLOW_VARIABLES) flow/picture.tcl
 	FLOW_VARIABLES=$(FLOW_VARIABLES) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads $(THREADS) flow/picture.tcl
 
@@ -88,4 +169,21 @@ check-floorplan: $(EXPORT_DIR)/placed.def $(EXPORT_DIR)/floorplan.def $(FLOW_VAR
 
 # unused time of each pipeline stage, slow corner, functional mode
 stage-slack: $(EXPORT_DIR)/placed.def $(FLOW_VARIABLES)
-	FLOW_VARIABLES=$(FLOW_VARIABLES) STAGE_DEF=$(EXPORT_DIR)/placed.def $(PNR_RUN) scripts/stage_slack.tcl
+	set -o pipefail; FLOW_VARIABLES=$(FLOW_VARIABLES) STAGE_DEF=$(EXPORT_DIR)/placed.def $(PNR_RUN) scripts/stage_slack.tcl \
+		| tee $(EXPORT_DIR)/placed_slack.txt
+
+# the same on the routed layout, with extracted wires and the built clock tree
+.PHONY: routed-stage-slack clock-skew sram-timing
+routed-stage-slack: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES)
+	FLOW_VARIABLES=$(FLOW_VARIABLES) STAGE_DEF=$(EXPORT_DIR)/routed.def STAGE_ROUTED=1 $(PNR_RUN) scripts/stage_slack.tcl
+
+# clock skew and insertion delay, and the worst paths into and out of the SRAMs, one corner a session
+TIMING_CORNERS = slow fast
+clock-skew: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES)
+	$(foreach corner,$(TIMING_CORNERS),FLOW_VARIABLES=$(FLOW_VARIABLES) SKEW_DEF=$< SKEW_CORNER=$(corner) \
+		$(PNR_RUN) scripts/clock_skew.tcl > $(EXPORT_DIR)/clock_skew_$(corner).txt &&) true
+	grep -h -A3 '^clock insertion' $(addprefix $(EXPORT_DIR)/clock_skew_,$(addsuffix .txt,$(TIMING_CORNERS)))
+
+sram-timing: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES)
+	$(foreach corner,$(TIMING_CORNERS),FLOW_VARIABLES=$(FLOW_VARIABLES) SRAM_DEF=$< SRAM_CORNER=$(corner) \
+		$(PNR_RUN) scripts/sram_timing.tcl > $(EXPORT_DIR)/sram_timing_$(corner).txt &&) true

@@ -98,7 +98,16 @@ foreach inst [$block getInsts] {
         dict set banks $bank $inst
     }
 }
-check {[lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5 6 7 8 9 10 11}} "twelve banks, 0 to 11"
+set lanes [llength [lsearch -all -glob [lmap port [$block getBTerms] {$port getName}] {m_axis_tvalid*}]]
+set count [expr {4 * $lanes}]
+set expected {}
+for {set bank 0} {$bank < $count} {incr bank} {
+    lappend expected $bank
+}
+check {$lanes > 0 && [lsort -integer [dict keys $banks]] eq $expected} \
+    "$lanes lanes, banks [lsort -integer [dict keys $banks]], want 0 to [expr {$count - 1}]"
+set groups [expr {$count / 2}]
+set pairs [expr {$groups / 2}]
 set west {}
 set east {}
 dict for {bank inst} $banks {
@@ -111,14 +120,14 @@ dict for {bank inst} $banks {
 }
 foreach side {west east} {
     set column [set $side]
-    check {[dict size $column] == 6} "$side column holds six banks"
+    check {$groups > 0 && [dict size $column] == $groups} "$side column holds [dict size $column] banks, wants $groups"
     check {[llength [lsort -unique [lmap {group place} $column {lindex $place 0}]]] == 1} "$side column is aligned"
-    for {set pair 0} {$pair < 3 && [dict size $column] == 6} {incr pair} {
+    for {set pair 0} {$pair < $pairs && [dict size $column] == $groups} {incr pair} {
         set north [dict get $column [expr {2 * $pair}]]
         set south [dict get $column [expr {2 * $pair + 1}]]
         set channel [expr {[lindex $north 1] - [lindex $south 2]}]
         check {$channel >= 150 && $channel <= 200} [format "$side pair $pair faces a channel of %.2f um" $channel]
-        if {$pair < 2} {
+        if {$pair < $pairs - 1} {
             set next [dict get $column [expr {2 * $pair + 2}]]
             set gap [expr {[lindex $south 1] - [lindex $next 2]}]
             check {abs($gap - 10.0) < 0.01} [format "$side pairs $pair and [expr {$pair + 1}] stand %.2f um apart" $gap]

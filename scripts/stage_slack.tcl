@@ -2,7 +2,7 @@ source $::env(FLOW_VARIABLES)
 set limit 2.0
 set margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] && $::env(SETUP_SLACK_MARGIN) ne "" ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
 
-# placed design, slow corner, functional mode
+# placed or routed design, slow corner, functional mode
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -12,10 +12,26 @@ foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
 read_def $::env(STAGE_DEF)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A routed layout is timed on extracted wires, with its clock tree, against port budgets from the
+# mean clock arrival.
+if {[info exists ::env(STAGE_ROUTED)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    close [file tempfile spef .spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    set ::clock_tree_built 1
+} else {
+    estimate_parasitics -placement
+}
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 read_sdc $::env(MODE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(STAGE_ROUTED)]} {
+    set_propagated_clock [all_clocks]
+}
 
 report_wns -digits 3
 report_tns -digits 3
