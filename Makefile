@@ -10,10 +10,12 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/rebinner.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: all test check ci model bench mutants early slack-gate signoff clean
+.PHONY: all test check ci model bench mutants early slack-gate route-gate power-sources signoff clean
 
-# continuous integration: the bench with coverage and mutants beside the flow, then the layout's checks
-CHECK_STEPS = +mutants sim-latency cases-check place early check-floorplan slack-gate equiv-place checks-selftest
+# continuous integration: the bench with coverage and mutants beside the flow, the placed layout's checks,
+# then routing and equivalence of the routed netlist
+CHECK_STEPS = +mutants sim-latency cases-check place early check-floorplan slack-gate checks-selftest \
+              route-gate equiv-route
 
 all: place
 
@@ -43,6 +45,15 @@ early: $(EXPORT_DIR)/placed.def
 # negative placed slack must be listed in signoff/pending
 slack-gate: stage-slack
 	python3 scripts/slack_gate.py --report $(EXPORT_DIR)/placed_slack.txt --pending signoff/pending --key placed_setup_slack
+
+# router DRC violations and negative routed slack must be listed in signoff/pending
+route-gate: layout
+	python3 scripts/route_gate.py --route-metrics $(LOGS)/5_2_route.json \
+		--final-metrics $(LOGS)/6_report.json --pending signoff/pending
+
+# supply feed points for the drop analysis, from the routed layout
+power-sources: layout
+	python3 scripts/power_sources.py --def $(RESULTS)/final.def --output signoff/power_sources.toml
 
 # whole sign-off, outside CI
 signoff:

@@ -69,8 +69,9 @@ while {[llength $items] > 1} {
     foreach group [tree_groups $items 8] {
         set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 3}]] / [llength $group]}]
-        set buffer [odb::dbInst_create $block $master "scan_enable_${level}_$built"]
-        set net [odb::dbNet_create $block "scan_enable_${level}_$built"]
+        # a cell and a net of one name stop the sign-off's netlist reader
+        set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$built"]
+        set net [odb::dbNet_create $block "scan_enable_net_${level}_$built"]
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm X] connect $net
@@ -86,8 +87,8 @@ while {[llength $items] > 1} {
 # the root buffer stands at the port
 set master [$db findMaster sg13g2_buf_16]
 set box [$port getBBox]
-set buffer [odb::dbInst_create $block $master scan_enable_root]
-set net [odb::dbNet_create $block scan_enable_root]
+set buffer [odb::dbInst_create $block $master scan_enable_root_buffer]
+set net [odb::dbNet_create $block scan_enable_root_net]
 $buffer setLocation [[$block getCoreArea] xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
 $buffer setPlacementStatus PLACED
 [$buffer findITerm A] connect $root_net

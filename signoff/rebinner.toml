@@ -1,4 +1,4 @@
-include = "signoff/rebinner.limits.toml"
+include = ["signoff/rebinner.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -22,3 +22,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
+
+# The extra rules are left out, as at a release of a block over 10,000 cells.
+[decks]
+extra_rules = false
