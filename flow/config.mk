@@ -63,8 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# Extracted wires came out up to 0.15 ns slower than global routing's estimate, so repair keeps a margin.
-export SETUP_SLACK_MARGIN = 0.1
+# The sign-off's extraction read setup 0.21 ns worse than the flow's final report (-0.092 against
+# +0.120 ns, SRAM capture register to stage 5), so repair keeps a margin of 0.3 ns.
+export SETUP_SLACK_MARGIN = 0.3
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
