@@ -1,0 +1,7 @@
+run,commit,lanes,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,router_drc,cell_area_um2,record
+first-synthesis,b673eca,3,synthesis,0.004,,,,,2247812,first_synthesis.rst
+first-synthesis,b673eca,2,synthesis,,,,,,1876283,first_synthesis.rst
+place-3-lanes,b673eca,3,placement,-1.807,-37.447,-0.400,,,2247812,place_3_lanes.rst
+place-2-lanes,465731f,2,placement,0.000,0.000,,,,2261930,route_2_lanes.rst
+route-2-lanes,465731f,2,detailed routing,0.120,0.000,0.054,0,0,2340930,route_2_lanes.rst
+signoff-trial,465731f,2,sign-off,-0.092,-0.178,,0,0,2340930,route_2_lanes.rst
