@@ -52,7 +52,7 @@ if $(MAKE) -s --no-print-directory $(2) CHECK_DIR=$(SELFTEST)/$(1) $(5) > $(SELF
 	if [ $$ended != $(3) ] || ! grep -q '$(4)' $(SELFTEST)/$(1).log; then echo $(1) >> $(SELFTEST)/wrong; fi
 endef
 
-checks-selftest:
+checks-selftest: $(CHECK_NETLIST)
 	rm -rf $(SELFTEST)
 	mkdir -p $(SELFTEST)
 	$(CHECK_RUN) $(KLAYOUT_PYTHON) scripts/selftest_inputs.py --netlist $(CHECK_NETLIST) --output $(SELFTEST)
