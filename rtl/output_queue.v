@@ -71,8 +71,16 @@ module output_queue (
         if (head_free) begin
             stage7_head_data <= stored ? oldest_data : write_data;
             stage7_head_user <= stored ? oldest_user : write_user;
-            stage7_head_last <= stored ? oldest_last : write_last;
         end
+    end
+
+    // TLAST is a control output: it is cleared by reset and loaded only with a beat, because the
+    // stage registers behind it hold unknown data until the first ray passes
+    always @(posedge clk) begin
+        if (reset)
+            stage7_head_last <= 1'b0;
+        else if (head_free)
+            stage7_head_last <= stored ? oldest_last : write & write_last;
     end
 
     always @(posedge clk) begin
