@@ -78,7 +78,7 @@ Ports
      - LANES
      - out
      - east
-     - high on ray 127 of a parallel view
+     - high on ray 127 of a parallel view, low while ``m_axis_tvalid`` is low
    * - ``scan_en``
      - 1
      - in

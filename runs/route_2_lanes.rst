@@ -121,3 +121,30 @@ stopped for the next layout.
    * - standard cell area (um2)
      - 2,340,930
      - 2,341,900
+
+SRAM pins
+---------
+
+``make sram-timing`` reports the worst paths into and out of the SRAM pins,
+one corner a session, with the flow's extraction, on the layout of commit
+465731f (excerpts in
+``excerpts/sram_timing_slow.txt`` and ``excerpts/sram_timing_fast.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - slow corner (ns)
+     - fast corner (ns)
+   * - setup into the SRAMs (``A_DIN`` from the write FIFOs)
+     - +0.809
+     - +4.858
+   * - hold into the SRAMs
+     - +0.127
+     - +0.054
+   * - setup out of the SRAMs (into ``stage4_word``)
+     - +0.625
+     - +5.105
+   * - hold out of the SRAMs
+     - +5.750
+     - +2.100

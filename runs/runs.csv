@@ -5,3 +5,4 @@ place-3-lanes,b673eca,3,placement,-1.807,-37.447,-0.400,,,2247812,place_3_lanes.
 place-2-lanes,465731f,2,placement,0.000,0.000,,,,2261930,route_2_lanes.rst
 route-2-lanes,465731f,2,detailed routing,0.120,0.000,0.054,0,0,2340930,route_2_lanes.rst
 signoff-trial,465731f,2,sign-off,-0.092,-0.178,,0,0,2340930,route_2_lanes.rst
+signoff-31b31fc,31b31fc,2,sign-off,-0.415,-1.908,0.040,0,0,2341900,signoff_31b31fc.rst
