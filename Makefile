@@ -55,9 +55,14 @@ route-gate: layout
 power-sources: layout
 	python3 scripts/power_sources.py --def $(RESULTS)/final.def --output signoff/power_sources.toml
 
-# whole sign-off, outside CI
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# whole sign-off, outside CI: the layout from a clean checkout, the sign-off command, then the project's
+# own checks of the routed netlist, layout and drop analysis
+SIGNOFF_STEPS = check-scan-flush check-reset check-flop-loads check-copies check-current-density check-top-metal2 \
+                check-floorplan routed-stage-slack clock-skew sram-timing
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	CHECK_NETLIST=$(EXPORT_DIR)/routed.v bash scripts/run_steps.sh $(SIGNOFF_STEPS) || status=1; \
+	exit $$status
 
 check:
 	bash scripts/run_steps.sh $(CHECK_STEPS)
