@@ -6,3 +6,5 @@ place-2-lanes,465731f,2,placement,0.000,0.000,,,,2261930,route_2_lanes.rst
 route-2-lanes,465731f,2,detailed routing,0.120,0.000,0.054,0,0,2340930,route_2_lanes.rst
 signoff-trial,465731f,2,sign-off,-0.092,-0.178,,0,0,2340930,route_2_lanes.rst
 signoff-31b31fc,31b31fc,2,sign-off,-0.415,-1.908,0.040,0,0,2341900,signoff_31b31fc.rst
+place-frozen,bcbc8b8,2,placement,0.000,0.000,,,,,route_frozen.rst
+route-frozen,bcbc8b8,2,detailed routing,0.312,0.000,0.048,5,0,2349880,route_frozen.rst
