@@ -1,8 +1,8 @@
 Layout of the frozen RTL
 ========================
 
-The RTL of commit bcbc8b8 (TLAST cleared at reset) went through the flow of
-commit 1be4d5f from a clean build folder in about six minutes at 12 threads.
+Commit bcbc8b8 (the RTL with TLAST cleared at reset) went through the flow
+from a clean build folder in about six minutes at 12 threads.
 The outline follows from the measured area: 108,709 cells of 1,868,288 um2
 and 1,200,819 um2 of SRAMs at 62% give a core of 2644.80 x 1874.88 um and a
 die of 2694.80 x 1924.88 um (5.19 mm2, 1.400:1).
