@@ -46,8 +46,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/last_placement.tcl
-# Register copies (flow/clone.tcl) stay off until a copied netlist is proved equal to the RTL: set
-# REGISTER_LOAD_LIMIT = 24 to run them.
+export REGISTER_LOAD_LIMIT = 24
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too. CTS_ARGS replaces the flow's own options, so

@@ -137,22 +137,28 @@ $(EXPORT_DIR)/placed.def: $(LAYOUT_DIR)/place.done
 	$(ORFS) 3_place.odb.def
 	cp $(RESULTS)/3_place.odb.def $@
 
-# placed netlist, with the scan chains, for the equivalence check
-EQUIV_NETLIST_place = $(EXPORT_DIR)/placed.v
-$(EQUIV_DIR)/place/inputs.sha: $(EXPORT_DIR)/placed.v
-
+# placed netlist, with the scan chains and the register copies
 $(EXPORT_DIR)/placed.v: $(LAYOUT_DIR)/place.done
 	mkdir -p $(@D)
 	$(ORFS) 3_place.odb.v
 	cp $(RESULTS)/3_place.odb.v $@
 
+# The equivalence check gets the layout's netlist with each register copy merged back into its register,
+# once every copy is seen to take the same data, clock, reset and shift enable from the same sources.
+EQUIV_NETLIST_place = $(EXPORT_DIR)/placed_merged.v
+EQUIV_NETLIST_route = $(EXPORT_DIR)/routed_merged.v
+$(EQUIV_DIR)/place/inputs.sha: $(EXPORT_DIR)/placed_merged.v
+$(EQUIV_DIR)/route/inputs.sha: $(EXPORT_DIR)/routed_merged.v
+
+$(EXPORT_DIR)/%_merged.v: $(EXPORT_DIR)/%.def $(FLOW_VARIABLES) scripts/merge_copies.tcl
+	FLOW_VARIABLES=$(FLOW_VARIABLES) MERGE_DEF=$< MERGE_OUTPUT=$@ $(PNR_RUN) scripts/merge_copies.tcl > $(@:.v=.log) 2>&1 \
+		|| { tail -25 $(@:.v=.log); rm -f $@; exit 1; }
+	tail -1 $(@:.v=.log)
+
 # routed layout and netlist
 $(EXPORT_DIR)/routed.def: $(LAYOUT_DIR)/finish.done
 	mkdir -p $(@D)
 	cp $(RESULTS)/6_final.def $@
-
-EQUIV_NETLIST_route = $(EXPORT_DIR)/routed.v
-$(EQUIV_DIR)/route/inputs.sha: $(EXPORT_DIR)/routed.v
 
 $(EXPORT_DIR)/routed.v: $(LAYOUT_DIR)/finish.done
 	mkdir -p $(@D)

@@ -26,17 +26,19 @@ proc tree_loads {net polarity cells_name} {
     return $loads
 }
 
-proc tree_groups {items size} {
-    if {[llength $items] <= $size} {
-        return [list $items]
-    }
+# groups of at most size items, halved along the wider side until each spans at most span (dbu)
+proc tree_groups {items size span} {
     set xs [lmap item $items {lindex $item 2}]
     set ys [lmap item $items {lindex $item 3}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 2 : 3}] $items]
-    set groups [expr {([llength $items] + $size - 1) / $size}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $size && max($width, $height) <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 2 : 3}] $items]
+    set groups [expr {max(2, ([llength $items] + $size - 1) / $size)}]
     set cut [expr {[llength $sorted] * ($groups / 2) / $groups}]
-    concat [tree_groups [lrange $sorted 0 $cut-1] $size] [tree_groups [lrange $sorted $cut end] $size]
+    concat [tree_groups [lrange $sorted 0 $cut-1] $size $span] [tree_groups [lrange $sorted $cut end] $size $span]
 }
 
 # take the repair's buffers down; every load must want scan_en itself
@@ -64,9 +66,11 @@ set items $loads
 set built 0
 while {[llength $items] > 1} {
     incr level
-    set master [$db findMaster [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 3) - 1}]]]
+    # Leaf drivers stay within 80 um of their loads, the next level within 250 um.
+    set master [$db findMaster [lindex {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 3) - 1}]]]
+    set span [expr {round([lindex {80 250 1e6} [expr {min($level, 3) - 1}]] * [$block getDbUnitsPerMicron])}]
     set next {}
-    foreach group [tree_groups $items 8] {
+    foreach group [tree_groups $items 8 $span] {
         set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 3}]] / [llength $group]}]
         # a cell and a net of one name stop the sign-off's netlist reader
