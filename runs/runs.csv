@@ -8,3 +8,5 @@ signoff-trial,465731f,2,sign-off,-0.092,-0.178,,0,0,2340930,route_2_lanes.rst
 signoff-31b31fc,31b31fc,2,sign-off,-0.415,-1.908,0.040,0,0,2341900,signoff_31b31fc.rst
 place-frozen,bcbc8b8,2,placement,0.000,0.000,,,,,route_frozen.rst
 route-frozen,bcbc8b8,2,detailed routing,0.312,0.000,0.048,5,0,2349880,route_frozen.rst
+route-copies,8183ae1,2,detailed routing,0.209,0.000,0.039,2,0,2465840,signoff_8183ae1.rst
+signoff-8183ae1,8183ae1,2,sign-off,-0.096,-0.145,0.035,2,0,2465840,signoff_8183ae1.rst
