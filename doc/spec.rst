@@ -543,7 +543,10 @@ set at least ``fan_views`` and ``parallel_views`` before the first data beat.
 Clocking and test
 -----------------
 
-There is one clock domain. Clock gates (``sg13g2_slgcp_1`` behind the wrapper
+There is one clock domain. The tree is built from the core's centre with
+the SRAM clock pins as ordinary sinks, and the arrivals at every flop and SRAM
+clock pin must lie within 0.6 ns of each other at each corner, so that the
+SRAM read stage and the port registers keep their budgets. Clock gates (``sg13g2_slgcp_1`` behind the wrapper
 ``clock_gate``) sit on the geometry registers, the write buffer entries, the
 capture register of each bank and each lane's stages 1 to 3. Their test enable
 is ``scan_en``. Every flop is a scan flop in one of 16 chains that are

@@ -63,3 +63,8 @@ at most 24, the copy report (238 registers, 928 copies), no TopMetal2, the
 floorplan check, and current density at most 0.19 of the technology LEF's limits. The routed stage slack leaves stage 3 with
 2.22 ns unused at the SRAM address pins, above the 2.0 ns rule; it stands in
 ``signoff/pending``.
+
+``make clock-skew`` holds the spread of the clock arrivals over every flop and
+SRAM clock pin to 0.6 ns: 0.532 ns at the slow corner and 0.210 ns at the
+fast corner on this layout. With ``SKEW_LIMIT=0.2`` it failed at the slow
+corner, as it must.

@@ -75,6 +75,18 @@ foreach entry [lsort -index 0 [dict get $groups srams]] {
     puts [format "  %-36s %8.3f %8.3f  %+.3f from the flops' mean" $pin $early $late [expr {($early + $late) / 2 - $mean}]]
 }
 
+# spread of the tree over every flop and SRAM clock pin, against the project's limit
+set limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
+set sinks [concat [dict get $groups flops] [dict get $groups srams]]
+set earliest [tcl::mathfunc::min {*}[lmap entry $sinks {lindex $entry 1}]]
+set latest [tcl::mathfunc::max {*}[lmap entry $sinks {lindex $entry 2}]]
+set spread [expr {$latest - $earliest}]
+if {$spread > $limit} {
+    puts [format "clock_skew: FAIL the arrivals spread over %.3f ns, more than %.3f ns" $spread $limit]
+    exit 1
+}
+puts [format "clock_skew: the arrivals spread over %.3f ns, within %.3f ns" $spread $limit]
+
 # skew between registers joined by a path
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
