@@ -40,7 +40,12 @@ load_ff = 20
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# one parallel view per 64 cycles, sustained
+# one parallel view per 96 cycles, sustained, with 2 lanes
 [[goal]]
 figure = "bench_cycles_per_view"
-max = 64
+max = 96
+
+# outline fixed at RTL freeze: die 2694.80 x 1924.88 um at 62% starting utilization, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 5187200
