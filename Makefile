@@ -47,9 +47,9 @@ slack-gate: stage-slack
 	python3 scripts/slack_gate.py --report $(EXPORT_DIR)/placed_slack.txt --pending signoff/pending --key placed_setup_slack
 
 # router DRC violations and negative routed slack must be listed in signoff/pending
-route-gate: layout
+route-gate: layout final-timing
 	python3 scripts/route_gate.py --route-metrics $(LOGS)/5_2_route.json \
-		--final-metrics $(LOGS)/6_report.json --pending signoff/pending
+		--timing $(addprefix $(FINAL_TIMING)/,$(TIMING_RUNS)) --pending signoff/pending
 
 # supply feed points for the drop analysis, from the routed layout
 power-sources: layout

@@ -10,7 +10,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export MODE_SDC = $(SDC_FILE)
 export FLOW_SCAN_FREE = 1
 
-# libraries and corners
+# libraries, corners and wire estimates
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # The kit's SRAM views limit A_DOUT to 6.4e-14 pF, a figure in farads in a library counted in picofarads,
 # which no load meets. The flow reads copies limited to 0.064 pF, where the delay tables end.
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -26,10 +27,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
 
 # floorplan
-export START_UTILIZATION = 0.62
-export DIE_ASPECT = 1.4
-export CORE_MARGIN = 25
--include $(WORK_HOME)/outline.mk
+# outline fixed at RTL freeze, as derived in the specification's floorplan section
+export DIE_AREA = 0 0 2694.80 1924.88
+export CORE_AREA = 25 25 2669.80 1899.88
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -60,11 +60,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export BANK_CLOCK_LEAD = 0.5
+export BANK_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
-
-# The sign-off's extraction read setup 0.21 ns worse than the flow's final report (-0.092 against
-# +0.120 ns, SRAM capture register to stage 5), so repair keeps a margin of 0.3 ns.
-export SETUP_SLACK_MARGIN = 0.3
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

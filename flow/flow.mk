@@ -11,26 +11,26 @@ ORFS = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
        -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
 SRAM_VIEWS = $(addprefix $(LAYOUT_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/rebinner.v constraints/func.sdc flow/outline.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/rebinner.v constraints/func.sdc flow/layer_rc.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_twins.tcl flow/scan_swap.tcl flow/pins.tcl \
                    flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/first_placement.tcl flow/capture.tcl flow/scan_stitch.tcl flow/last_placement.tcl flow/clone.tcl \
+PLACE_INPUTS = flow/layer_rc.tcl flow/first_placement.tcl flow/capture.tcl flow/scan_stitch.tcl flow/last_placement.tcl flow/clone.tcl \
                flow/scan_enable.tcl
-CTS_INPUTS = flow/cts.tcl constraints/func.sdc
-GRT_INPUTS = flow/global_route.tcl
+CTS_INPUTS = flow/layer_rc.tcl flow/cts.tcl flow/bank_clocks.tcl constraints/func.sdc
+GRT_INPUTS = flow/layer_rc.tcl flow/global_route.tcl
 ROUTE_INPUTS = flow/detail_route.tcl
 
 # A stage is redone when its inputs or the flow's values of its settings change.
 FLOORPLAN_SETTINGS = DESIGN_NAME PLATFORM SDC_FILE MODE_SDC FLOW_SCAN_FREE ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES \
-                     FAST_LIB_FILES CORNERS DONT_USE_CELLS START_UTILIZATION DIE_ASPECT CORE_MARGIN MAKE_TRACKS \
+                     FAST_LIB_FILES CORNERS DONT_USE_CELLS DIE_AREA CORE_AREA LAYER_PARASITICS_FILE MAKE_TRACKS \
                      FASTROUTE_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS MACRO_PLACEMENT_TCL SRAM_STRIP SRAM_CHANNEL \
                      SRAM_HALO MACRO_PLACE_HALO TAPCELL_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PLACE_SETTINGS = PLACE_DENSITY POST_GLOBAL_PLACE_SKIP_IO_TCL POST_DETAIL_PLACE_TCL REGISTER_LOAD_LIMIT CORNERS
-CTS_SETTINGS = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CORNERS
+CTS_SETTINGS = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL BANK_CLOCK_LEAD BANK_CLOCK_BUFFER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CORNERS
 GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL FILL_CELLS DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT
 FINISH_SETTINGS = ADDITIONAL_GDS USE_FILL
-settings = $(shell $(ORFS) $(addprefix print-,$(1)) 2>/dev/null)
+settings = $(subst $(CURDIR)/,,$(shell $(ORFS) $(addprefix print-,$(1)) 2>/dev/null))
 
 .PHONY: floorplan place cts grt route finish gds layout placed-def picture check-floorplan stage-slack
 floorplan: $(LAYOUT_DIR)/floorplan.done
@@ -44,12 +44,12 @@ layout: $(EXPORT_DIR)/routed.def $(EXPORT_DIR)/routed.v $(RESULTS)/final.def $(R
 placed-def: $(EXPORT_DIR)/placed.def
 picture: $(EXPORT_DIR)/placed.png
 
-# floorplan: outline from the measured area, SRAMs, pins, scan swap, grid
+# floorplan: the fixed outline, SRAMs, pins, scan swap, grid
 $(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/rebinner.v FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(call settings,$(FLOORPLAN_SETTINGS)))
 
 $(LAYOUT_DIR)/floorplan.done: $(LAYOUT_DIR)/floorplan.sha
-	rm -f $(RESULTS)/[12]_* $(LOGS)/[12]_* $(LOGS)/outline.log $(REPORTS)/[12]_* $(LAYOUT_DIR)/outline.mk
+	rm -f $(RESULTS)/[12]_* $(LOGS)/[12]_* $(REPORTS)/[12]_*
 	mkdir -p $(RESULTS) $(LAYOUT_DIR)/views
 	for view in $(notdir $(SRAM_VIEWS)); do \
 		sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $(PLATFORM_DIR)/lib/$$view > $(LAYOUT_DIR)/views/$$view; \
@@ -57,8 +57,6 @@ $(LAYOUT_DIR)/floorplan.done: $(LAYOUT_DIR)/floorplan.sha
 	! grep -l 'max_capacitance.*e-' $(SRAM_VIEWS)
 	cp $(SYNTH_DIR)/rebinner.v $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
-	grep -q '^export CORE_AREA' $(LAYOUT_DIR)/outline.mk
 	$(ORFS) floorplan
 	touch $@
 
@@ -120,8 +118,8 @@ $(RESULTS)/final.def: $(LAYOUT_DIR)/finish.done
 # the flow's settings for scripts of the project
 FLOW_VARIABLES = $(LAYOUT_DIR)/settings.tcl
 FLOW_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES CORNERS RCX_RULES PLATFORM_DIR MODE_SDC \
-                START_UTILIZATION DIE_ASPECT CORE_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_CHANNEL SRAM_HALO \
-                SETUP_SLACK_MARGIN
+                DIE_AREA CORE_AREA LAYER_PARASITICS_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_CHANNEL SRAM_HALO \
+                BANK_CLOCK_LEAD
 
 $(FLOW_VARIABLES): $(LAYOUT_DIR)/floorplan.done flow/config.mk
 	$(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/p' > $@
@@ -173,6 +171,34 @@ check-floorplan: $(EXPORT_DIR)/placed.def $(EXPORT_DIR)/floorplan.def $(FLOW_VAR
 	FLOW_VARIABLES=$(FLOW_VARIABLES) CHECK_PLACED_DEF=$(EXPORT_DIR)/placed.def CHECK_FLOORPLAN_DEF=$(EXPORT_DIR)/floorplan.def \
 		$(PNR_RUN) scripts/check_floorplan.tcl
 
+# the sign-off's extraction of the routed layout, one file a corner, and the final timing on it
+PARASITICS = $(EXPORT_DIR)/parasitics
+FINAL_TIMING = $(EXPORT_DIR)/timing
+TIMING_RUNS = func_slow func_fast shift_slow shift_fast
+
+$(PARASITICS)/slow.spef: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES) flow/extract.tcl
+	mkdir -p $(@D)
+	FLOW_VARIABLES=$(FLOW_VARIABLES) EXTRACT_DEF=$< EXTRACT_OUT=$(@D) \
+		openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+		|| { tail -20 $(@D)/extract.log; exit 1; }
+
+$(PARASITICS)/fast.spef: $(PARASITICS)/slow.spef
+
+.PHONY: parasitics final-timing
+parasitics: $(PARASITICS)/slow.spef
+
+final-timing: $(addprefix $(FINAL_TIMING)/,$(addsuffix /setup.tsv,$(TIMING_RUNS)))
+	@$(foreach run,$(TIMING_RUNS),printf '%-11s setup %8s  hold %8s\n' $(run) \
+		$$(head -1 $(FINAL_TIMING)/$(run)/setup.tsv | cut -f1) $$(head -1 $(FINAL_TIMING)/$(run)/hold.tsv | cut -f1);)
+
+$(FINAL_TIMING)/%/setup.tsv: $(PARASITICS)/slow.spef $(EXPORT_DIR)/routed.def flow/final_timing.tcl constraints/func.sdc \
+                             constraints/shift.sdc $(FLOW_VARIABLES)
+	mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	FLOW_VARIABLES=$(FLOW_VARIABLES) TIMING_LAYOUT=$(EXPORT_DIR)/routed.def TIMING_SPEF=$(PARASITICS)/$$corner.spef \
+		TIMING_CORNER=$$corner TIMING_MODE=$$mode TIMING_SDC=constraints/$$mode.sdc TIMING_OUT=$(@D) \
+		$(PNR_RUN) flow/final_timing.tcl > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
 # unused time of each pipeline stage, slow corner, functional mode
 stage-slack: $(EXPORT_DIR)/placed.def $(FLOW_VARIABLES)
 	set -o pipefail; FLOW_VARIABLES=$(FLOW_VARIABLES) STAGE_DEF=$(EXPORT_DIR)/placed.def $(PNR_RUN) scripts/stage_slack.tcl \
@@ -180,16 +206,19 @@ stage-slack: $(EXPORT_DIR)/placed.def $(FLOW_VARIABLES)
 
 # the same on the routed layout, with extracted wires and the built clock tree
 .PHONY: routed-stage-slack clock-skew sram-timing
-routed-stage-slack: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES)
-	FLOW_VARIABLES=$(FLOW_VARIABLES) STAGE_DEF=$(EXPORT_DIR)/routed.def STAGE_ROUTED=1 $(PNR_RUN) scripts/stage_slack.tcl
+routed-stage-slack: $(EXPORT_DIR)/routed.def $(PARASITICS)/slow.spef $(FLOW_VARIABLES)
+	set -o pipefail; FLOW_VARIABLES=$(FLOW_VARIABLES) STAGE_DEF=$(EXPORT_DIR)/routed.def STAGE_SPEF=$(PARASITICS)/slow.spef \
+		$(PNR_RUN) scripts/stage_slack.tcl | tee $(EXPORT_DIR)/routed_slack.txt
 
 # clock skew and insertion delay, and the worst paths into and out of the SRAMs, one corner a session
 TIMING_CORNERS = slow fast
-clock-skew: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES)
+clock-skew: $(EXPORT_DIR)/routed.def $(PARASITICS)/slow.spef $(FLOW_VARIABLES)
 	$(foreach corner,$(TIMING_CORNERS),FLOW_VARIABLES=$(FLOW_VARIABLES) SKEW_DEF=$< SKEW_CORNER=$(corner) \
+		SKEW_SPEF=$(PARASITICS)/$(corner).spef \
 		$(PNR_RUN) scripts/clock_skew.tcl > $(EXPORT_DIR)/clock_skew_$(corner).txt &&) true
 	grep -h -A3 '^clock insertion' $(addprefix $(EXPORT_DIR)/clock_skew_,$(addsuffix .txt,$(TIMING_CORNERS)))
 
-sram-timing: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES)
+sram-timing: $(EXPORT_DIR)/routed.def $(PARASITICS)/slow.spef $(FLOW_VARIABLES)
 	$(foreach corner,$(TIMING_CORNERS),FLOW_VARIABLES=$(FLOW_VARIABLES) SRAM_DEF=$< SRAM_CORNER=$(corner) \
+		SRAM_SPEF=$(PARASITICS)/$(corner).spef \
 		$(PNR_RUN) scripts/sram_timing.tcl > $(EXPORT_DIR)/sram_timing_$(corner).txt &&) true

@@ -15,9 +15,11 @@ proc microns {value} {
 }
 
 # flow settings
-foreach {name target} {START_UTILIZATION 0.62 DIE_ASPECT 1.4 CORE_MARGIN 25 MAX_ROUTING_LAYER Metal5} {
+foreach {name target} {DIE_AREA {0 0 2694.80 1924.88} CORE_AREA {25 25 2669.80 1899.88} MAX_ROUTING_LAYER Metal5} {
     set value [expr {[info exists ::env($name)] ? $::env($name) : "unset"}]
-    check {$value eq $target || ([string is double -strict $value] && $value == $target)} "$name is $value (target $target)"
+    check {[llength $value] == [llength $target] && [lsearch -exact -not [lmap have $value want $target {
+        expr {$have eq $want || ([string is double -strict $have] && [string is double -strict $want] && $have == $want)}
+    }] 1] < 0} "$name is $value (target $target)"
 }
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 check {[info exists ::env(MIN_ROUTING_LAYER)] && $::env(MIN_ROUTING_LAYER) in $signal_layers} \
@@ -40,8 +42,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-check {abs($die_width / $die_height - 1.4) < 0.002} \
-    [format "die %.2f x %.2f um is %.4f:1" $die_width $die_height [expr {$die_width / $die_height}]]
+check {abs($die_width - 2694.80) < 0.001 && abs($die_height - 1924.88) < 0.001} \
+    [format "die %.2f x %.2f um (%.4f:1), fixed at 2694.80 x 1924.88 um" $die_width $die_height [expr {$die_width / $die_height}]]
 set margins [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
     [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
 check {[tcl::mathfunc::min {*}$margins] >= 25.0 && [tcl::mathfunc::max {*}$margins] < 29.0} \

@@ -6,7 +6,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--route-metrics", required=True, help="the flow's metrics of detailed routing")
-parser.add_argument("--final-metrics", required=True, help="the flow's metrics of the final report")
+parser.add_argument("--timing", required=True, nargs="+", help="folders of the final timing runs, each with setup.tsv and hold.tsv")
 parser.add_argument("--pending", required=True)
 arguments = parser.parse_args()
 
@@ -19,7 +19,21 @@ def read(path):
 
 
 route = read(arguments.route_metrics)
-final = read(arguments.final_metrics)
+
+
+def worst(kind):
+    slacks = []
+    for folder in arguments.timing:
+        path = f"{folder}/{kind}.tsv"
+        try:
+            line = open(path).readline()
+            slacks.append(float(line.split("\t")[0]))
+        except (OSError, ValueError, IndexError) as error:
+            sys.exit(f"route gate: cannot read the worst {kind} slack from {path}: {error}")
+    return min(slacks)
+
+
+final = {"setup": worst("setup"), "hold": worst("hold")}
 try:
     rows = {line.split()[0] for line in open(arguments.pending) if line.strip() and not line.startswith("#")}
 except OSError as error:
@@ -28,8 +42,8 @@ except OSError as error:
 # figure, its key in the metrics, the pending row that may cover a miss, and whether it is missed
 checks = [
     ("router DRC violations", route, "detailedroute__route__drc_errors", "router_drc", lambda value: value > 0),
-    ("routed setup slack (ns)", final, "finish__timing__setup__ws", "routed_setup_slack", lambda value: value < 0),
-    ("routed hold slack (ns)", final, "finish__timing__hold__ws", "routed_hold_slack", lambda value: value < 0),
+    ("routed setup slack (ns)", final, "setup", "routed_setup_slack", lambda value: value < 0),
+    ("routed hold slack (ns)", final, "hold", "routed_hold_slack", lambda value: value < 0),
 ]
 failed = 0
 for label, metrics, key, row, missed in checks:

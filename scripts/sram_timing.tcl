@@ -1,7 +1,7 @@
 source $::env(FLOW_VARIABLES)
 set corner $::env(SRAM_CORNER)
 
-# routed design at one corner, on extracted wires
+# routed design at one corner, on the sign-off's extraction
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -11,13 +11,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 read_def $::env(SRAM_DEF)
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-close [file tempfile spef .spef]
-write_spef $spef
-read_spef $spef
-file delete $spef
+read_spef $::env(SRAM_SPEF)
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)

@@ -1,6 +1,5 @@
 source $::env(FLOW_VARIABLES)
 set limit 2.0
-set margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] && $::env(SETUP_SLACK_MARGIN) ne "" ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
 
 # placed or routed design, slow corner, functional mode
 read_lef $::env(TECH_LEF)
@@ -8,34 +7,32 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
+define_corners slow
 foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
 }
 read_def $::env(STAGE_DEF)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A routed layout is timed on extracted wires, with its clock tree, against port budgets from the
-# mean clock arrival.
-if {[info exists ::env(STAGE_ROUTED)]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    close [file tempfile spef .spef]
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+# routed: the sign-off's extraction at the slow corner; placed: estimates on the same max RC
+if {[info exists ::env(STAGE_SPEF)]} {
+    read_spef $::env(STAGE_SPEF)
     set ::clock_tree_built 1
 } else {
+    source $::env(LAYER_PARASITICS_FILE)
     estimate_parasitics -placement
 }
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 read_sdc $::env(MODE_SDC)
-if {[info exists ::env(STAGE_ROUTED)]} {
+if {[info exists ::env(STAGE_SPEF)]} {
     set_propagated_clock [all_clocks]
 }
 
 report_wns -digits 3
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
+
+# The limit holds on the routed layout. Placed, the clock is ideal and the banks' clock plan is not
+# built yet, so stage 3 shows its time unused there.
 
 # Endpoints: data pins of stageN_* registers in each lane and of stage4_word in each bank. Stage 3 ends
 # at the SRAMs, so their address, data and enable pins count with it.
@@ -99,16 +96,18 @@ foreach stage {1 2 3 4 5 6 7} {
     if {$worst eq "" || $untimed} {
         puts [format "%-5s %-8s %9s %9s  FAIL no registers or paths left untimed" $stage all "" -]
         incr failures
-    } elseif {$worst > $limit + $margin} {
-        puts [format "%-5s %-8s %9s %9.3f  FAIL more than %.1f ns unused" $stage all "" $worst [expr {$limit + $margin}]]
+    } elseif {$worst > $limit && [info exists ::env(STAGE_SPEF)]} {
+        puts [format "%-5s %-8s %9s %9.3f  FAIL more than %.1f ns unused" $stage all "" $worst $limit]
         incr failures
+    } elseif {$worst > $limit} {
+        puts [format "%-5s %-8s %9s %9.3f  more than %.1f ns unused before the clock plan" $stage all "" $worst $limit]
     } else {
         puts [format "%-5s %-8s %9s %9.3f" $stage all "" $worst]
     }
 }
 
 if {$failures} {
-    puts "stage_slack: $failures stages leave more than $limit ns (+ $margin ns margin) unused or could not be timed"
+    puts "stage_slack: $failures stages leave more than $limit ns unused or could not be timed"
     exit 1
 }
-puts "stage_slack: every stage within $limit ns (+ $margin ns margin) of full"
+puts "stage_slack: every stage within $limit ns of full"
