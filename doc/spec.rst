@@ -543,10 +543,58 @@ set at least ``fan_views`` and ``parallel_views`` before the first data beat.
 Clocking and test
 -----------------
 
-There is one clock domain. The tree is built from the core's centre with
-the SRAM clock pins as ordinary sinks, and the arrivals at every flop and SRAM
-clock pin must lie within 0.6 ns of each other at each corner, so that the
-SRAM read stage and the port registers keep their budgets. Clock gates (``sg13g2_slgcp_1`` behind the wrapper
+There is one clock domain. The tree is built from the core's centre, and the
+flops' arrivals must lie within 0.6 ns of each other at each corner. A sink's
+arrival here is the mean of its early and late arrivals, so that the derates
+of on-chip variation, which timing applies on its own, are not counted twice.
+
+Each bank's SRAM clock pin and capture gate hang on a buffer of their own
+(``bank_clock_N``), which the flow taps from the tree after it is built. The
+tap is chosen so that the bank's capture registers lead the flops' mean
+arrival by 0.5 ns at the slow corner (``BANK_CLOCK_LEAD``). Stage 5 starts at
+those registers and gains the lead. The SRAM clock rides on the gate's input,
+ahead of the gated branch, so the SRAM is clocked about 1.1 ns before the
+flops and stage 3, which ends at its pins, gives up that time. Stage 4 gains a
+little, because its SRAM leads further than its capture registers. The tap is
+chosen on placement estimates, which came within 0.2 ns of the routed
+arrivals, so the lead is held to 0.25 ns either way.
+
+.. list-table:: Clock plan at the slow corner
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - target arrival
+   * - tree
+     - every flop but the capture registers
+     - spread within 0.6 ns
+   * - ``bank_clock_N`` through the capture gate
+     - the bank's 64 ``stage4_word`` registers
+     - 0.5 +- 0.25 ns ahead of the flops' mean
+   * - ``bank_clock_N``
+     - the bank's SRAM clock pin
+     - ahead of the bank's capture registers
+
+.. list-table:: Worst routed slack of stages 3 to 5 at the slow corner, ns
+   :header-rows: 1
+
+   * - stage
+     - without the plan (layout of 8183ae1)
+     - with the plan (layout of 9cd3826)
+   * - 3, to the SRAM pins
+     - 1.887
+     - 1.424
+   * - 4, SRAM to capture register
+     - 0.545
+     - 1.237
+   * - 5, capture register to the lanes
+     - -0.096
+     - 0.597
+
+Both columns come from the stage-slack script on the sign-off's extraction of
+each layout (``make routed-stage-slack``).
+
+Clock gates (``sg13g2_slgcp_1`` behind the wrapper
 ``clock_gate``) sit on the geometry registers, the write buffer entries, the
 capture register of each bank and each lane's stages 1 to 3. Their test enable
 is ``scan_en``. Every flop is a scan flop in one of 16 chains that are
@@ -570,6 +618,29 @@ tied high.
 
 Floorplan
 ---------
+
+The outline was fixed at RTL freeze (commit bcbc8b8) from that synthesis:
+1,868,288 um2 of standard cells and 1,200,819 um2 of SRAMs, 3,069,107 um2 in
+all. At 62% starting utilization the core needs 4,950,173 um2. A die of aspect
+1.4:1 with a 25 um margin all round then gives a core of 496 rows of 3.78 um
+and 5,510 sites of 0.48 um. These figures are set in the flow as they stand
+and are not derived again from later syntheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - 0, 0
+     - 2694.80, 1924.88
+     - 2694.80 x 1924.88 (5,187,166 um2)
+   * - core
+     - 25.00, 25.00
+     - 2669.80, 1899.88
+     - 2644.80 x 1874.88 (4,958,683 um2)
 
 The SRAMs stand in two columns of ``2 x LANES`` (four with 2 lanes), split by
 channel parity, with the lanes between them. Data enters at the west and the
