@@ -96,8 +96,26 @@ $(LAYOUT_DIR)/route.done: $(LAYOUT_DIR)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# repair of the routed layout on the sign-off's extraction, when it misses setup or hold
+ECO_DIR = $(LAYOUT_DIR)/eco
+ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl constraints/func.sdc
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+$(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/route.done FORCE
+	$(call stamp,$@,$(ECO_INPUTS) $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc,$(call settings,$(ECO_SETTINGS)))
+
+$(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha $(FLOW_VARIABLES)
+	rm -rf $(ECO_DIR) $(LOGS)/5_4_eco.log
+	mkdir -p $(ECO_DIR)
+	$(ORFS) 5_3_fillcell.odb.def
+	FLOW_VARIABLES=$(FLOW_VARIABLES) EXTRACT_DEF=$(RESULTS)/5_3_fillcell.odb.def EXTRACT_OUT=$(ECO_DIR) \
+		openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(abspath $(ECO_DIR))
+	grep -E '^eco: (nothing to repair|setup .* after repair)' $(LOGS)/5_4_eco.log
+	touch $@
+
 # final database, DEF, netlist and parasitics
-$(LAYOUT_DIR)/finish.sha: $(LAYOUT_DIR)/route.done FORCE
+$(LAYOUT_DIR)/finish.sha: $(LAYOUT_DIR)/eco.done FORCE
 	$(call stamp,$@,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,$(call settings,$(FINISH_SETTINGS)))
 
 $(LAYOUT_DIR)/finish.done: $(LAYOUT_DIR)/finish.sha
