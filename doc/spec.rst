@@ -677,3 +677,26 @@ the east edge. Signals use Metal1 to Metal5. The power grid has Metal1 rails,
 Metal5 horizontal straps over the whole core and TopMetal1 vertical straps,
 which carry the block's supply pins. TopMetal2 belongs to the chip and is
 never used.
+
+.. figure:: images/layout_units.png
+   :width: 600
+   :alt: routed layout with each unit in its own colour
+
+   Routed layout coloured by unit, drawn by ``make picture-units`` from the
+   routed layout of the flow at commit c657f93.
+
+Registers, clock gates and SRAMs are coloured by their instance names. A gate
+takes the unit of the registers that it feeds when they belong to one unit,
+and otherwise the unit of the registers that feed it. Gates that drive SRAM pins
+belong to the writer when only writer registers feed them and to the arbiter
+otherwise, and gates between the capture registers and a lane's held words
+belong to the crossbar.
+
+The table above gives the intended regions, but the placer has no region for
+a unit. In this layout the writer and its write buffers fill the northern half
+of the core across its whole width, write buffers 0 and 1 over the west and
+east columns and buffers 2 and 3 between them. The lanes, the offset generator
+and the geometry registers lie mostly south of the SRAM columns, lane 1 mostly in the
+middle and lane 0 mostly to the east. The arbiter and the crossbar sit in the
+centre band beside the southern SRAM pairs. The channels between facing SRAMs
+hold the capture registers and tie cells of both SRAMs and some writer gates.

@@ -32,7 +32,7 @@ ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL FILL_CELLS DETAILED_ROUTE_ARGS DETAILED_RO
 FINISH_SETTINGS = ADDITIONAL_GDS USE_FILL
 settings = $(subst $(CURDIR)/,,$(shell $(ORFS) $(addprefix print-,$(1)) 2>/dev/null))
 
-.PHONY: floorplan place cts grt route finish gds layout placed-def picture check-floorplan stage-slack
+.PHONY: floorplan place cts grt route finish gds layout placed-def picture picture-units check-floorplan stage-slack
 floorplan: $(LAYOUT_DIR)/floorplan.done
 place: $(LAYOUT_DIR)/place.done
 cts: $(LAYOUT_DIR)/cts.done
@@ -43,6 +43,7 @@ gds: $(LAYOUT_DIR)/gds.done
 layout: $(EXPORT_DIR)/routed.def $(EXPORT_DIR)/routed.v $(RESULTS)/final.def $(RESULTS)/6_final.gds
 placed-def: $(EXPORT_DIR)/placed.def
 picture: $(EXPORT_DIR)/placed.png
+picture-units: $(EXPORT_DIR)/routed_units.png
 
 # floorplan: the fixed outline, SRAMs, pins, scan swap, grid
 $(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/rebinner.v FORCE
@@ -183,6 +184,18 @@ $(EXPORT_DIR)/routed.v: $(LAYOUT_DIR)/finish.done
 $(EXPORT_DIR)/%.png: $(EXPORT_DIR)/%.def $(FLOW_VARIABLES) flow/picture.tcl
 	FLOW_VARIABLES=$(FLOW_VARIABLES) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads $(THREADS) flow/picture.tcl
+
+# layout coloured by unit
+$(EXPORT_DIR)/%_units.txt: $(EXPORT_DIR)/%.v scripts/units.py scripts/netlist.py
+	python3 scripts/units.py --netlist $< --lef $(CELL_LEFS) --output $@
+
+# Highlights are drawn only while the GUI runs, so openroad takes -gui on the offscreen platform. Qt writes
+# every blended shade of the cell outlines, so the picture is written again with 64 colours to keep it small.
+$(EXPORT_DIR)/%_units.png: $(EXPORT_DIR)/%.def $(EXPORT_DIR)/%_units.txt $(FLOW_VARIABLES) flow/picture_units.tcl \
+                           scripts/indexed_png.py
+	FLOW_VARIABLES=$(FLOW_VARIABLES) PICTURE_DEF=$< PICTURE_UNITS=$(word 2,$^) PICTURE=$(@:.png=_full.png) \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(THREADS) flow/picture_units.tcl
+	python3 scripts/indexed_png.py --input $(@:.png=_full.png) --output $@
 
 # floorplan and scan targets
 check-floorplan: $(EXPORT_DIR)/placed.def $(EXPORT_DIR)/floorplan.def $(FLOW_VARIABLES)
