@@ -4,6 +4,7 @@ BUILD ?= build
 THREADS ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 include tools/sim.mk
 include checks.mk
 
