@@ -20,7 +20,7 @@ IDLE_CYCLES = 200
 # scan_out is left out: in functional mode it shows the last flop of a chain, which holds data, not control.
 RESET_WATCH = s_axis_tready m_axis_tvalid m_axis_tlast
 
-.PHONY: check-flop-loads check-copies check-current-density check-top-metal2 checks-selftest
+.PHONY: check-flop-loads check-copies check-current-density check-top-metal2 check-views checks-selftest
 
 # cell inputs behind every flop output, through buffers and inverters
 check-flop-loads:
@@ -39,6 +39,17 @@ check-current-density:
 check-top-metal2:
 	$(CHECK_RUN) $(KLAYOUT_PYTHON) scripts/no_top_metal2.py --gds $(CHECK_GDS) --map $(LAYER_MAP)
 
+# hand-off views against the netlist's ports, the chip's layers and the slow model's port budgets
+CHECK_VIEW_NETLIST ?= $(VIEW_DIR)/rebinner.v
+CHECK_VIEW_LEF ?= $(VIEW_DIR)/rebinner.lef
+CHECK_VIEW_GDS ?= $(VIEW_DIR)/rebinner.gds
+CHECK_VIEW_LIBERTY ?= $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rebinner_$(corner).lib)
+CHECK_VIEW_SDC ?= $(VIEW_DIR)/rebinner_func.sdc
+check-views:
+	$(CHECK_RUN) $(KLAYOUT_PYTHON) scripts/check_views.py --netlist $(CHECK_VIEW_NETLIST) --lef $(CHECK_VIEW_LEF) \
+		$(if $(CHECK_VIEW_GDS),--gds $(CHECK_VIEW_GDS)) --liberty $(CHECK_VIEW_LIBERTY) --budget-liberty $(firstword $(CHECK_VIEW_LIBERTY)) \
+		--sdc $(CHECK_VIEW_SDC)
+
 # every check on prepared inputs: each must fail on its bad ones with the expected message, and pass
 # on the small good ones
 SELFTEST = $(CHECK_DIR)/selftest
@@ -51,6 +62,10 @@ if $(MAKE) -s --no-print-directory $(2) CHECK_DIR=$(SELFTEST)/$(1) $(5) > $(SELF
 		"$$(grep -m1 -E 'FAIL|FATAL' $(SELFTEST)/$(1).log || grep -E 'PASS|^[a-z_0-9]+: ' $(SELFTEST)/$(1).log | tail -1)"; \
 	if [ $$ended != $(3) ] || ! grep -q '$(4)' $(SELFTEST)/$(1).log; then echo $(1) >> $(SELFTEST)/wrong; fi
 endef
+
+# $(call views_case,LEF,LIBERTY) names the small views of one self-test case
+views_case = CHECK_VIEW_NETLIST=$(SELFTEST)/views.v CHECK_VIEW_LEF=$(SELFTEST)/views_$(1).lef CHECK_VIEW_GDS= \
+             CHECK_VIEW_LIBERTY=$(SELFTEST)/views_$(2).lib CHECK_VIEW_SDC=constraints/func.sdc
 
 checks-selftest: $(CHECK_NETLIST)
 	rm -rf $(SELFTEST)
@@ -73,5 +88,12 @@ checks-selftest: $(CHECK_NETLIST)
 	@$(call selftest,metal_good,check-top-metal2,passes,no shape,CHECK_GDS=$(SELFTEST)/metal_good.gds)
 	@$(call selftest,metal_bad,check-top-metal2,fails,lie on TopMetal2,CHECK_GDS=$(SELFTEST)/metal_bad.gds)
 	@$(call selftest,metal_absent,check-top-metal2,fails,cannot read,CHECK_GDS=$(SELFTEST)/absent.gds)
+	@$(call selftest,views_good,check-views,passes,every port within its budget,$(call views_case,good,good))
+	@$(call selftest,views_top_metal2,check-views,fails,lie on TopMetal2,$(call views_case,top_metal2,good))
+	@$(call selftest,views_lef_port,check-views,fails,missing from the abstract,$(call views_case,lef_port,good))
+	@$(call selftest,views_antenna,check-views,fails,no antenna gate,$(call views_case,antenna,good))
+	@$(call selftest,views_lib_port,check-views,fails,lacks 1 of the netlist,$(call views_case,good,lib_port))
+	@$(call selftest,views_budget,check-views,fails,exceed their port budget,$(call views_case,good,budget))
+	@$(call selftest,views_absent,check-views,fails,cannot read,$(call views_case,good,absent))
 	@if [ -s $(SELFTEST)/wrong ]; then echo "checks-selftest: unexpected results for $$(cat $(SELFTEST)/wrong | xargs)"; exit 1; fi
 	@echo "checks-selftest: every check fails on its bad inputs and passes on its good ones"

@@ -10,6 +10,7 @@ corner_role = $(firstword $(subst _, ,$(1)))
 
 .PHONY: views
 views: $(VIEW_FILES)
+	@$(MAKE) --no-print-directory check-views
 
 # layout as signed off
 $(VIEW_DIR)/rebinner.gds: $(RESULTS)/6_final.gds

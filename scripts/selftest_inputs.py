@@ -88,4 +88,122 @@ for name, layers in (("metal_good.gds", [126]), ("metal_bad.gds", [126, 134])):
         strap.shapes(layout.layer(layer, 0)).insert(db.Box(0, 0, 4000, 100000))
     top.insert(db.CellInstArray(strap.cell_index(), db.Trans(db.Vector(20000, 0))))
     layout.write(os.path.join(args.output, name))
+# hand-off views of a block of three ports: a clean set, and sets with one fault each
+write("views.v", """module rebinner (clk, s_axis_tdata, m_axis_tdata);
+ input clk;
+ input [1:0] s_axis_tdata;
+ output [1:0] m_axis_tdata;
+endmodule
+""")
+
+
+def pin(name, direction, x, antenna=True):
+    area = "ANTENNAGATEAREA 0.2 ;" if direction == "INPUT" else "ANTENNADIFFAREA 0.7 ;"
+    return f"""  PIN {name}
+    DIRECTION {direction} ;
+    USE SIGNAL ;
+    {area if antenna else ""}
+    PORT
+      LAYER Metal3 ;
+        RECT  {x} 20 {x + 0.72} 20.2 ;
+    END
+  END {name}
+"""
+
+
+def abstract(name, pins, obstructions=("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")):
+    blocked = "".join(f"    LAYER {layer} ;\n     RECT  0 0 100 50 ;\n" for layer in obstructions)
+    supplies = "".join(f"""  PIN {supply}
+    DIRECTION INOUT ;
+    USE {use} ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT  {x} 2 {x + 4} 48 ;
+    END
+  END {supply}
+""" for supply, use, x in (("VDD", "POWER", 10), ("VSS", "GROUND", 30)))
+    write(name, f"""VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+MACRO rebinner
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 100 BY 50 ;
+{"".join(pins)}{supplies}  OBS
+{blocked}  END
+END rebinner
+END LIBRARY
+""")
+
+
+west = [pin("clk", "INPUT", 0), pin("s_axis_tdata[0]", "INPUT", 0), pin("s_axis_tdata[1]", "INPUT", 0)]
+east = [pin("m_axis_tdata[0]", "OUTPUT", 99.28), pin("m_axis_tdata[1]", "OUTPUT", 99.28)]
+abstract("views_good.lef", west + east)
+abstract("views_top_metal2.lef", west + east, ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"))
+abstract("views_lef_port.lef", west + east[:1])
+abstract("views_antenna.lef", west[:2] + [pin("s_axis_tdata[1]", "INPUT", 0, antenna=False)] + east)
+
+
+# insertion 2.0 to 2.2 ns; an input of setup 1.0 ns leaves 4.56 - 3.2 = 1.36 ns, one of 2.5 ns misses by 0.14
+def model(name, setup, outputs=2):
+    inputs = "".join(f"""      pin("s_axis_tdata[{bit}]") {{
+        direction : input;
+        capacitance : 0.005;
+        timing() {{
+          related_pin : "clk";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {{ values("{setup}"); }}
+          fall_constraint(scalar) {{ values("{setup - 0.1:.2f}"); }}
+        }}
+      }}
+""" for bit in range(2))
+    driven = "".join(f"""      pin("m_axis_tdata[{bit}]") {{
+        direction : output;
+        capacitance : 0.004;
+        timing() {{
+          related_pin : "clk";
+          timing_type : rising_edge;
+          cell_rise(load) {{
+            index_1("0.004,0.1");
+            values("3.0,3.4");
+          }}
+          cell_fall(load) {{
+            index_1("0.004,0.1");
+            values("2.9,3.3");
+          }}
+        }}
+      }}
+""" for bit in range(outputs))
+    write(name, f"""library (rebinner_slow) {{
+  time_unit : "1ns";
+  capacitive_load_unit (1,pF);
+  lu_table_template(load) {{
+    variable_1 : total_output_net_capacitance;
+    index_1("0.004,0.1");
+  }}
+  cell ("rebinner") {{
+    pin("clk") {{
+      direction : input;
+      clock : true;
+      timing() {{
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {{ values("2.0"); }}
+      }}
+      timing() {{
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {{ values("2.2"); }}
+      }}
+    }}
+    bus("s_axis_tdata") {{
+{inputs}    }}
+    bus("m_axis_tdata") {{
+{driven}    }}
+  }}
+}}
+""")
+
+
+model("views_good.lib", 1.0)
+model("views_budget.lib", 2.5)
+model("views_lib_port.lib", 1.0, outputs=1)
+
 print(f"inputs written to {args.output}")
