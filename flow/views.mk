@@ -8,7 +8,7 @@ VIEW_FILES = $(addprefix $(VIEW_DIR)/rebinner,.gds .lef .v _func.sdc _shift.sdc 
              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rebinner_$(corner).lib)
 corner_role = $(firstword $(subst _, ,$(1)))
 
-.PHONY: views
+.PHONY: views views-readback
 views: $(VIEW_FILES)
 	@$(MAKE) --no-print-directory check-views
 
@@ -65,3 +65,15 @@ $(VIEW_DIR)/rebinner_slow.spef $(VIEW_DIR)/rebinner_fast.spef $(VIEW_DIR)/rebinn
 	mkdir -p $(@D)
 	cp $< $@
 
+# every view read back at each corner, by the router and by the timing tool
+TIMING_RUN = sta -no_init -exit -threads $(THREADS)
+views-readback: views $(FLOW_VARIABLES)
+	set -e; for corner in $(VIEW_CORNERS); do role=$${corner%%_*}; for view in model netlist; do \
+		for reader in router timing; do \
+			if [ $$reader = router ]; then run="$(PNR_RUN)"; else run="$(TIMING_RUN)"; fi; \
+			FLOW_VARIABLES=$(FLOW_VARIABLES) VIEW_CORNER=$$role VIEW_LEF=$(VIEW_DIR)/rebinner.lef \
+				VIEW_LIBERTY=$(VIEW_DIR)/rebinner_$$corner.lib VIEW_NETLIST=$(VIEW_DIR)/rebinner.v \
+				VIEW_SPEF=$(VIEW_DIR)/rebinner_$$role.spef VIEW_SDC=$(VIEW_DIR)/rebinner_func.sdc \
+				$$run scripts/read_$$view.tcl > $(VIEW_WORK)/read_$${view}_$${reader}_$$role.txt 2>&1; \
+			! grep -i -m3 '^error\|^\[error' $(VIEW_WORK)/read_$${view}_$${reader}_$$role.txt; \
+		done; done; done
