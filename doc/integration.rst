@@ -31,7 +31,18 @@ Views
      - ``rebinner_func.sdc``, ``rebinner_shift.sdc``
 
 Each timing view is written in a session that loads only its own corner, so
-the fast view carries the fast clock-to-output delays.
+the fast view carries the fast clock-to-output delays. The views are written
+from the functional constraints without the driving cell on ``clk``, because
+the chip drives the clock with its own tree. They hold no on-chip variation
+derate, so the chip's own derates apply to their arcs. Their clock tree path
+arcs give the insertion delay of the macro's tree, from its earliest to its
+latest sink. The timing views model the functional mode, in which
+``scan_en`` is held low and has no arc; scan shift is timed on the netlist
+with its parasitics and ``rebinner_shift.sdc``. The netlist holds every cell with a signal pin, the antenna
+diodes among them, and the parasitics are the sign-off's extraction of the
+same layout. ``make views`` fails where a port of the netlist is missing from
+the abstract or a timing view, where the abstract has a shape on TopMetal2,
+or where the slow view leaves a port outside its budget.
 
 Placement
 ---------
@@ -39,8 +50,17 @@ Placement
 The macro is a rectangle of 1.4:1. Every input-interface port (``clk``,
 ``rst_n``, ``s_axis_*``, ``scan_en``, ``scan_in``) lies on its west edge, to
 abut the stream buffer, and every output-interface port (``m_axis_*``,
-``scan_out``) on its east edge, towards the ramp filter. Signal pins are on
-Metal2 to Metal5, and the macro routes signals on Metal1 to Metal5 only.
+``scan_out``) on its east edge, towards the ramp filter. Signal pins are
+Metal3 pins at the edge, and the macro routes signals on Metal1 to Metal5
+only. The abstract closes Metal1 to Metal5 and TopMetal1 over the whole
+outline, so the chip routes over the macro on TopMetal2 alone.
+
+Every signal pin of the abstract carries its antenna areas: the gate area
+behind each input and the diffusion area of each output's driver, with the
+partial metal areas of the macro's own wiring. Some inputs (``rst_n``,
+``s_axis_tvalid`` and part of ``s_axis_tdata``) also carry the diffusion area
+of a diode placed inside the macro. The chip's antenna check and repair can
+therefore count the macro's side of each net.
 
 Power
 -----
