@@ -14,7 +14,8 @@ parser.add_argument("--forbidden-layer", default="TopMetal2")
 parser.add_argument("--supply-layer", default="TopMetal1")
 parser.add_argument("--obstructed", nargs="+", default=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"])
 parser.add_argument("--transition", type=float, default=0.1,
-                    help="transition at every input, ns; the constraints' port driver gives 0.03 to 0.05 at the slow corner")
+                    help="transition at the clock and every input, ns; the constraints' port driver gives 0.03 to "
+                         "0.05 into most inputs at the slow corner")
 args = parser.parse_args()
 
 faults = []
