@@ -60,7 +60,7 @@ power-sources: layout
 # own checks of the routed netlist, layout and drop analysis
 SIGNOFF_STEPS = check-scan-flush check-reset check-flop-loads check-copies check-current-density check-top-metal2 \
                 check-floorplan routed-stage-slack clock-skew sram-timing
-signoff: layout
+signoff: layout views
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	CHECK_NETLIST=$(EXPORT_DIR)/routed.v bash scripts/run_steps.sh $(SIGNOFF_STEPS) || status=1; \
 	exit $$status

@@ -26,3 +26,12 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 # The extra rules are left out, as at a release of a block over 10,000 cells.
 [decks]
 extra_rules = false
+
+# released views, held to the ones that make views builds from this layout
+[[rebuilt]]
+committed = "views/rebinner.lef"
+built = "build/views/rebinner.lef"
+
+[[rebuilt]]
+committed = "views/rebinner_*.lib"
+built = "build/views/rebinner_*.lib"
