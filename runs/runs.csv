@@ -10,3 +10,7 @@ place-frozen,bcbc8b8,2,placement,0.000,0.000,,,,,route_frozen.rst
 route-frozen,bcbc8b8,2,detailed routing,0.312,0.000,0.048,5,0,2349880,route_frozen.rst
 route-copies,8183ae1,2,detailed routing,0.209,0.000,0.039,2,0,2465840,signoff_8183ae1.rst
 signoff-8183ae1,8183ae1,2,sign-off,-0.096,-0.145,0.035,2,0,2465840,signoff_8183ae1.rst
+tree-nominal-wires,uncommitted,2,global routing (stopped),,,,,,,crossbar_setup.rst
+route-9cd3826,9cd3826,2,detailed routing,0.579,0.000,0.072,7,0,2442240,crossbar_setup.rst
+signoff-9cd3826,9cd3826,2,sign-off,0.579,0.000,0.072,7,0,2442240,correlation.rst
+eco-trial,5575e58,2,eco on the routed layout,,,,,0,,crossbar_setup.rst
