@@ -9,8 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import rebinner_model as model
 
 LANES = 2
-INPUT_DEPTH = 65536
-OUTPUT_DEPTH = 49152
+INPUT_DEPTH = 98304
+OUTPUT_DEPTH = 73728
 MAX_BANDS = 32
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -105,9 +105,10 @@ def scaled_table(registers, factor):
 # cases
 
 def workload():
-    # two bands back to back, each with its configuration packet, so that the rate includes a band change
+    # three bands back to back, each with its configuration packet, so that the rate is taken over a
+    # band change between two bands that follow other bands
     stream = Stream(1)
-    for _ in range(2):
+    for _ in range(3):
         stream.configure(reference())
         stream.band()
     return stream

@@ -1,8 +1,8 @@
 name,figure,value
 rebinner,bench_band_cycles_per_view,129
-rebinner,bench_cycles_per_view,76
-rebinner,bench_steady_end_ns,335784
-rebinner,bench_steady_start_ns,117680
+rebinner,bench_cycles_per_view,77
+rebinner,bench_steady_end_ns,556632
+rebinner,bench_steady_start_ns,335784
 rebinner,cell_area_um2,2.46584e+06
 rebinner,core_area_um2,4.94779e+06
 rebinner,die_area_um2,5.18717e+06

@@ -4,8 +4,8 @@ module rebinner_tb;
 
   localparam int LANES = 2;
   localparam int GROUPS = 2 * LANES;
-  localparam int INPUT_DEPTH = 65536;
-  localparam int OUTPUT_DEPTH = 49152;
+  localparam int INPUT_DEPTH = 98304;
+  localparam int OUTPUT_DEPTH = 73728;
   localparam int MAX_BANDS = 32;
   localparam int HANG_CYCLES = 5000;
   localparam int TAIL_CYCLES = 300;
@@ -464,44 +464,50 @@ module rebinner_tb;
   endfunction
 
   task automatic report_workload();
-    int first, last, middle, first_data;
+    int first, last, middle, first_data, earlier_band, later_band;
     longint steady, span;
-    if (bands < 2 || band_parallel[1] != band_parallel[0])
-      fail("workload: two bands of one geometry expected");
+    if (bands < 3) fail("workload: three bands expected");
+    for (int b = 1; b < bands; b++)
+      if (band_parallel[b] != band_parallel[0] || band_fan[b] != band_fan[0])
+        fail("workload: bands of one geometry expected");
 
-    // steady state inside band 0
+    // steady state inside each band
     first = 48;
     last = first + GROUPS * ((band_parallel[0] - first - 24) / GROUPS);
     if (last - first < 64) fail("workload band too short for a steady-state figure");
-    steady = view_end(0, last) - view_end(0, first);
-    $display("workload: band 0, %0d cycles from view %0d to view %0d, %0d.%02d cycles per view",
-             steady, first, last, steady / (last - first), (100 * steady / (last - first)) % 100);
+    for (int b = 0; b < bands; b++) begin
+      steady = view_end(b, last) - view_end(b, first);
+      $display("workload: band %0d, %0d cycles from view %0d to view %0d, %0d.%02d cycles per view",
+               b, steady, first, last, steady / (last - first), (100 * steady / (last - first)) % 100);
+    end
 
-    // band change, lane by lane
-    first_data = band_last_beat[0] + 1;
+    // the last band change, lane by lane
+    earlier_band = bands - 2;
+    later_band = bands - 1;
+    first_data = band_last_beat[earlier_band] + 1;
     while (beats[first_data][129]) first_data++;
-    $display("workload: band 1 first data beat accepted in cycle %0d", accepted[first_data]);
+    $display("workload: band %0d first data beat accepted in cycle %0d", later_band, accepted[first_data]);
     for (int l = 0; l < LANES; l++) begin
       longint gaps;
       int views;
       gaps = 0;
-      views = lane_band_start[l][1] / 128;
+      views = (lane_band_start[l][later_band] - lane_band_start[l][earlier_band]) / 128;
       for (int j = 12; j < views - 12; j++)
-        gaps += arrival[l][128 * j] - arrival[l][128 * j - 1];
-      $display("workload: lane %0d sent the last beat of band 0 in cycle %0d and the first beat of band 1 in cycle %0d, %0d cycles apart (%0d.%02d between views of band 0)",
-               l, arrival[l][lane_band_start[l][1] - 1], arrival[l][lane_band_start[l][1]],
-               arrival[l][lane_band_start[l][1]] - arrival[l][lane_band_start[l][1] - 1],
-               gaps / (views - 24), (100 * gaps / (views - 24)) % 100);
+        gaps += arrival[l][lane_band_start[l][earlier_band] + 128 * j] - arrival[l][lane_band_start[l][earlier_band] + 128 * j - 1];
+      $display("workload: lane %0d sent the last beat of band %0d in cycle %0d and the first beat of band %0d in cycle %0d, %0d cycles apart (%0d.%02d between views inside band %0d)",
+               l, earlier_band, arrival[l][lane_band_start[l][later_band] - 1], later_band, arrival[l][lane_band_start[l][later_band]],
+               arrival[l][lane_band_start[l][later_band]] - arrival[l][lane_band_start[l][later_band] - 1],
+               gaps / (views - 24), (100 * gaps / (views - 24)) % 100, earlier_band);
     end
 
-    // one band period across the band change
+    // one band period across the last band change; band 0 starts from an empty ring and is left out
     middle = band_parallel[0] / 2;
-    span = view_end(1, middle) - view_end(0, middle);
-    $display("workload: %0d cycles from view %0d of band 0 to view %0d of band 1, %0d data beats held",
-             span, middle, middle, data_stalls);
+    span = view_end(later_band, middle) - view_end(earlier_band, middle);
+    $display("workload: %0d cycles from view %0d of band %0d to view %0d of band %0d, %0d data beats held",
+             span, middle, earlier_band, middle, later_band, data_stalls);
     $display("FIGURE cycles_per_view %0d", (span + band_parallel[0] / 2) / band_parallel[0]);
-    $display("FIGURE steady_start_ns %0d", longint'(real'(view_end(0, middle)) * period_ns));
-    $display("FIGURE steady_end_ns %0d", longint'(real'(view_end(1, middle)) * period_ns));
+    $display("FIGURE steady_start_ns %0d", longint'(real'(view_end(earlier_band, middle)) * period_ns));
+    $display("FIGURE steady_end_ns %0d", longint'(real'(view_end(later_band, middle)) * period_ns));
   endtask
 
   task automatic report_band_rate();
