@@ -11,11 +11,11 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/rebinner.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: all test check ci model bench mutants early slack-gate route-gate power-sources signoff clean
+.PHONY: all test check ci model bench mutants formal formal-selftest early slack-gate route-gate power-sources signoff clean
 
 # continuous integration: the bench with coverage and mutants beside the flow, the placed layout's checks,
 # then routing and equivalence of the routed netlist
-CHECK_STEPS = +mutants sim-latency cases-check place early check-floorplan slack-gate checks-selftest \
+CHECK_STEPS = +mutants sim-latency cases-check formal place early check-floorplan slack-gate checks-selftest \
               route-gate equiv-route
 
 all: place
@@ -31,6 +31,18 @@ cases-check:
 	rm -rf $(BUILD)/cases
 	python3 model/make_cases.py --output $(BUILD)/cases
 	diff -r tests/cases $(BUILD)/cases
+
+# proofs behind the equivalent mutants of the specification, and the deliberately wrong
+# properties that each proof must fail
+FORMAL_DIR = $(abspath $(BUILD))/formal
+
+formal:
+	cd formal && sby -f --prefix $(FORMAL_DIR)/write_buffer_fill write_buffer_fill.sby proof
+	cd formal && sby -f --prefix $(FORMAL_DIR)/generator_finish generator_finish.sby proof
+
+formal-selftest:
+	cd formal && sby -f --prefix $(FORMAL_DIR)/write_buffer_fill write_buffer_fill.sby reversed
+	cd formal && sby -f --prefix $(FORMAL_DIR)/generator_finish generator_finish.sby reach
 
 # bench on the RTL, as the sign-off runs it
 bench:
