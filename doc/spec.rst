@@ -700,3 +700,127 @@ and the geometry registers lie mostly south of the SRAM columns, lane 1 mostly i
 middle and lane 0 mostly to the east. The arbiter and the crossbar sit in the
 centre band beside the southern SRAM pairs. The channels between facing SRAMs
 hold the capture registers and tie cells of both SRAMs and some writer gates.
+
+Verification
+------------
+
+The self-checking testbench drives the input stream from vectors that the
+reference model writes and compares every output beat (data, ``TUSER`` and
+``TLAST``) bit for bit with the model. Each run of the bench is one case of
+the vectors.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The ``workload`` run streams three bands of the reference geometry back to
+back, each after its configuration packet, with a beat offered in every cycle
+and every TREADY high. Band 0 starts from reset with an empty ring, so the
+figure is taken over one band period of the bands that follow it. It is the
+number of cycles from the last beat of parallel view 180 of band 1 to the last
+beat of parallel view 180 of band 2, divided by the 360 parallel views of a
+band and rounded to the nearest whole cycle. The span holds exactly one band
+change: the configuration packet, the band switch with its window shifts, and
+the refill of the lanes. The run prints the span (``workload: N cycles from
+view 180 of band 1 to view 180 of band 2``) and the figure as ``FIGURE
+cycles_per_view``, which the sign-off reads as ``bench_cycles_per_view``. It
+also prints the rate inside every band (views 48 to 336) and, for each lane,
+the cycles from its last beat of band 1 to its first beat of band 2.
+
+.. list-table:: Cycles per parallel view, bench run ``workload`` at commit f2f5cca
+   :header-rows: 1
+
+   * - span
+     - cycles per parallel view
+   * - views 48 to 336 of band 0
+     - 75.50
+   * - views 48 to 336 of band 1 and of band 2
+     - 77.50
+   * - view 180 of band 0 to view 180 of band 1
+     - 75.73
+   * - view 180 of band 1 to view 180 of band 2 (the figure)
+     - 76.68, rounded 77
+
+The goal is at most 96. The band change itself costs about 30 cycles a lane:
+from the last beat of band 1 to the first beat of band 2 lane 0 waits 33
+cycles and lane 1 waits 28, where views inside band 1 follow each other after
+1.5 and 2.0 cycles on average. The band switch waits until both lanes have
+finished and then takes 19 cycles for the window shifts, where the cycle model
+allows 4. The rest of the difference from band 0 lies inside the bands: every
+band after a band change runs at 77.50 cycles per view, and band 0 at 75.50.
+The cycle model (``python3 model/cycle_model.py --lanes 2 --bands 3``) gives
+75.06 for both band periods and 75.50 inside band 0 (views 48 to 312).
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Two mutants of the sign-off's draw survive every bench run. Neither can change
+a port from any state reachable after reset, so they are listed here as
+equivalent. The sign-off still counts them as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port sees it
+     - proof
+   * - ``offset_generator``: the value that ``generator_idle`` loads at
+       ``band_start`` stuck at 1
+     - lane 0 is never finished while the generator runs, so the band switch
+       does not depend on the flag
+     - ``make formal``, ``generator_finish``
+   * - ``ring_writer``: ``valid[5]`` of write buffer 0 stuck at 1 in the entry
+       select of entry 5, ``!(valid[5] && valid[6])``
+     - ``valid[6]`` is never high while ``valid[5]`` is low
+     - ``make formal``, ``write_buffer_fill``
+
+Both proofs run by k-induction from reset (``rst_n`` low in the first three
+cycles, or ``reset`` high in the first cycle for the writer alone, and free
+after that), with ``scan_en`` low as in the functional mode and each clock
+gate modelled as its latch and AND gate. Signals that a proof does not need
+(the SRAM outputs, the lane grants, the writer's commit pointer and switch
+request, the queue-full and finished outputs of lane 1, and the view-ready
+flag of lane 0) are left free, which only adds behaviour. ``make
+formal-selftest`` runs a deliberately wrong property of each proof, which must
+fail: buffer entries filled from the top, and a generator that never reaches
+ray 20 of a band.
+
+``generator_idle`` stuck at 1 after ``band_start``. The flag has one load, the
+band switch of ``geometry_regs``, which needs the switch request, the idle
+state of the window-shift sequence, no ``band_start``, every lane finished
+and ``generator_idle``. The mutant loads 1 at ``band_start`` where the RTL
+loads ``!first_active[0]``, and every other load is the same. Its flag
+therefore differs from the RTL's only from a ``band_start`` with
+``parallel_views`` of 1 or more to the end of the band's first pass, and it is
+then high where the RTL's is low. Lane 0 is not finished in that time:
+
+1. At ``band_start`` lane 0 loads ``finished`` low and ``next_valid`` high,
+   because its first view is 0 and ``parallel_views`` is at least 1.
+2. From then on ``finished`` is the registered idle condition, which needs
+   ``next_valid`` low, ``pop_count`` at 0, an empty queue and no ray in the
+   issue register or stages 1 and 2.
+3. ``next_valid`` falls only when lane 0 takes ray 0 of its last view of the
+   band. ``pop_count`` counts the pops of the current view modulo 128, so it
+   returns to 0 only once all 128 rays of that view have been popped.
+4. Lane 0 has the lowest view of every pass, so it receives every ray that the
+   generator sends in the band, and it pops a ray at least one cycle after the
+   push. All 128 rays of its last view are popped only after the generator has
+   pushed ray 127 of the band's last pass, and at that edge both designs set
+   ``generator_idle``.
+
+So whenever every lane is finished, the RTL's flag is high, the mutant's flag
+is high as well, and both make the same band switch. Every other register
+then follows the same values, and so does every port. ``generator_finish``
+proves the claim of step 4, that ``finished`` of lane 0 implies
+``generator_idle`` in every reachable state, together with the counting
+lemmas of steps 1 to 4 that make it inductive.
+
+``valid[5]`` stuck at 1 in entry 5 of write buffer 0. Entry 5 takes its next
+word from the incoming register when ``!(valid[5] && valid[6])`` and from
+entry 6 otherwise. The mutant's select is ``!valid[6]``, which differs only
+when ``valid[5]`` is low and ``valid[6]`` high. The valid bits of a buffer
+are cleared by reset, shift towards entry 0 on a pop, shift away from it with
+a 1 into entry 0 on a push, and hold when both or neither happen. Each of
+these keeps the valid entries a run from entry 0, so ``valid[6]`` implies
+``valid[5]`` and the two selects are equal in every reachable state.
+``write_buffer_fill`` proves the run for all 45 neighbouring pairs of each of
+the four buffers, with every input of the writer free.
