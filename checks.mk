@@ -44,7 +44,7 @@ CHECK_VIEW_NETLIST ?= $(VIEW_DIR)/rebinner.v
 CHECK_VIEW_LEF ?= $(VIEW_DIR)/rebinner.lef
 CHECK_VIEW_GDS ?= $(VIEW_DIR)/rebinner.gds
 CHECK_VIEW_LIBERTY ?= $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rebinner_$(corner).lib)
-CHECK_VIEW_SDC ?= $(VIEW_DIR)/rebinner_func.sdc
+CHECK_VIEW_SDC ?= constraints/func.sdc
 check-views:
 	$(CHECK_RUN) $(KLAYOUT_PYTHON) scripts/check_views.py --netlist $(CHECK_VIEW_NETLIST) --lef $(CHECK_VIEW_LEF) \
 		$(if $(CHECK_VIEW_GDS),--gds $(CHECK_VIEW_GDS)) --liberty $(CHECK_VIEW_LIBERTY) --budget-liberty $(firstword $(CHECK_VIEW_LIBERTY)) \

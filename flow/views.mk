@@ -54,11 +54,19 @@ $(VIEW_DIR)/rebinner_%.lib: $(VIEW_WORK)/model.sdc $(PARASITICS)/slow.spef $(LAY
 # parasitics and the constraints of each mode
 $(VIEW_DIR)/rebinner_slow.spef: $(PARASITICS)/slow.spef
 $(VIEW_DIR)/rebinner_fast.spef: $(PARASITICS)/fast.spef
-$(VIEW_DIR)/rebinner_func.sdc: constraints/func.sdc
-$(VIEW_DIR)/rebinner_shift.sdc: constraints/shift.sdc
-$(VIEW_DIR)/rebinner_slow.spef $(VIEW_DIR)/rebinner_fast.spef $(VIEW_DIR)/rebinner_func.sdc $(VIEW_DIR)/rebinner_shift.sdc:
+$(VIEW_DIR)/rebinner_slow.spef $(VIEW_DIR)/rebinner_fast.spef:
 	mkdir -p $(@D)
 	cp $< $@
+
+# Each mode's constraints as timing reads them on the routed layout, port delays resolved to their
+# reference register, so that they stand without the sign-off's helper script.
+$(VIEW_DIR)/rebinner_%.sdc: constraints/%.sdc $(PARASITICS)/slow.spef $(LAYOUT_DIR)/finish.done $(FLOW_VARIABLES) \
+                            flow/mode_sdc.tcl
+	mkdir -p $(@D) $(VIEW_WORK)
+	FLOW_VARIABLES=$(FLOW_VARIABLES) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_SPEF=$(PARASITICS)/slow.spef VIEW_MODE_SDC=$< \
+		VIEW_OUTPUT_SDC=$(VIEW_WORK)/rebinner_$*.sdc $(PNR_RUN) flow/mode_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 \
+		|| { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
+	{ echo '# $(VIEW_HEADER)'; sed '/^# generated-by/d' $(VIEW_WORK)/rebinner_$*.sdc; } > $@
 
 # every view read back at each corner, by the router and by the timing tool
 TIMING_RUN = sta -no_init -exit -threads $(THREADS)
