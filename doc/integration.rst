@@ -61,10 +61,12 @@ The views leave out the following, which the chip supplies or checks itself:
 - The chip's surroundings. Its TopMetal2 wires over the macro and any metal
   fill are not in the parasitics.
 
-The mode constraints take the reference pin of their port budgets from a
-procedure of the sign-off environment (``at_mean_arrival``), which they
-source by its installed path. They can be read only where that environment
-is installed.
+The mode constraints of the views are written from a timing session on the
+routed layout, so each port delay names the register whose clock arrival
+lies nearest the mean (``-reference_pin``), and they read without the
+project's own environment. They hold the macro's internal pin names and serve
+flat timing with the netlist and its parasitics. With the timing views, the
+chip's own constraints apply at the macro's pins.
 
 Placement
 ---------
