@@ -68,15 +68,17 @@ $(VIEW_DIR)/rebinner_%.sdc: constraints/%.sdc $(PARASITICS)/slow.spef $(LAYOUT_D
 		|| { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
 	{ echo '# $(VIEW_HEADER)'; sed '/^# generated-by/d' $(VIEW_WORK)/rebinner_$*.sdc; } > $@
 
-# every view read back at each corner, by the router and by the timing tool
+# every view read back at each corner, by the router and by the timing tool; the models with the
+# constraints they were written from, which hold no internal pin
 TIMING_RUN = sta -no_init -exit -threads $(THREADS)
 views-readback: views $(FLOW_VARIABLES)
 	set -e; for corner in $(VIEW_CORNERS); do role=$${corner%%_*}; for view in model netlist; do \
 		for reader in router timing; do \
 			if [ $$reader = router ]; then run="$(PNR_RUN)"; else run="$(TIMING_RUN)"; fi; \
+			if [ $$view = model ]; then sdc=$(VIEW_WORK)/model.sdc; else sdc=$(VIEW_DIR)/rebinner_func.sdc; fi; \
 			FLOW_VARIABLES=$(FLOW_VARIABLES) VIEW_CORNER=$$role VIEW_LEF=$(VIEW_DIR)/rebinner.lef \
 				VIEW_LIBERTY=$(VIEW_DIR)/rebinner_$$corner.lib VIEW_NETLIST=$(VIEW_DIR)/rebinner.v \
-				VIEW_SPEF=$(VIEW_DIR)/rebinner_$$role.spef VIEW_SDC=$(VIEW_DIR)/rebinner_func.sdc \
+				VIEW_SPEF=$(VIEW_DIR)/rebinner_$$role.spef VIEW_SDC=$$sdc \
 				$$run scripts/read_$$view.tcl > $(VIEW_WORK)/read_$${view}_$${reader}_$$role.txt 2>&1; \
 			! grep -i -m3 '^error\|^\[error' $(VIEW_WORK)/read_$${view}_$${reader}_$$role.txt; \
 		done; done; done
