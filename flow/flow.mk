@@ -5,6 +5,7 @@ RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/rebinner/base
 LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/rebinner/base
 REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/rebinner/base
 EXPORT_DIR = $(BUILD)/rebinner
+FLOW_VARIABLES = $(LAYOUT_DIR)/settings.tcl
 ORFS = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_DIR)) NUM_CORES=$(THREADS) \
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR))/rebinner.v $(PNR_VARIABLES) \
@@ -135,7 +136,6 @@ $(RESULTS)/final.def: $(LAYOUT_DIR)/finish.done
 	cp $(RESULTS)/6_final.def $@
 
 # the flow's settings for scripts of the project
-FLOW_VARIABLES = $(LAYOUT_DIR)/settings.tcl
 FLOW_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES CORNERS RCX_RULES PLATFORM_DIR MODE_SDC \
                 DIE_AREA CORE_AREA LAYER_PARASITICS_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_CHANNEL SRAM_HALO \
                 BANK_CLOCK_LEAD
