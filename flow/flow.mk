@@ -31,7 +31,8 @@ CTS_SETTINGS = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL BANK_CLOCK_LEAD BANK
 GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL FILL_CELLS DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT
 FINISH_SETTINGS = ADDITIONAL_GDS USE_FILL
-settings = $(subst $(CURDIR)/,,$(shell $(ORFS) $(addprefix print-,$(1)) 2>/dev/null))
+# A stage whose settings cannot be read is stamped as unread, so that it is never taken as up to date.
+settings = $(or $(subst $(CURDIR)/,,$(shell mkdir -p $(LAYOUT_DIR) && $(ORFS) $(addprefix print-,$(1)) 2>/dev/null)),unread $(shell date +%s%N))
 
 .PHONY: floorplan place cts grt route finish gds layout placed-def picture picture-units check-floorplan stage-slack
 floorplan: $(LAYOUT_DIR)/floorplan.done
