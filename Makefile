@@ -10,6 +10,7 @@ include checks.mk
 
 SIGNOFF_CONFIG = signoff/rebinner.toml
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all test check ci model bench mutants formal formal-selftest early slack-gate route-gate power-sources signoff clean
 
@@ -73,7 +74,7 @@ power-sources: layout
 SIGNOFF_STEPS = check-scan-flush check-reset check-flop-loads check-copies check-current-density check-top-metal2 \
                 check-floorplan routed-stage-slack clock-skew sram-timing
 signoff: layout views
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	CHECK_NETLIST=$(EXPORT_DIR)/routed.v bash scripts/run_steps.sh $(SIGNOFF_STEPS) || status=1; \
 	exit $$status
 

@@ -34,7 +34,7 @@ FINISH_SETTINGS = ADDITIONAL_GDS USE_FILL
 # A stage whose settings cannot be read is stamped as unread, so that it is never taken as up to date.
 settings = $(or $(subst $(CURDIR)/,,$(shell mkdir -p $(LAYOUT_DIR) && $(ORFS) $(addprefix print-,$(1)) 2>/dev/null)),unread $(shell date +%s%N))
 
-.PHONY: floorplan place cts grt route finish gds layout placed-def picture picture-units check-floorplan stage-slack
+.PHONY: floorplan place cts grt route finish gds layout placed-def picture picture-units picture-small check-floorplan stage-slack
 floorplan: $(LAYOUT_DIR)/floorplan.done
 place: $(LAYOUT_DIR)/place.done
 cts: $(LAYOUT_DIR)/cts.done
@@ -46,6 +46,7 @@ layout: $(EXPORT_DIR)/routed.def $(EXPORT_DIR)/routed.v $(RESULTS)/final.def $(R
 placed-def: $(EXPORT_DIR)/placed.def
 picture: $(EXPORT_DIR)/placed.png
 picture-units: $(EXPORT_DIR)/routed_units.png
+picture-small: $(EXPORT_DIR)/routed_small.png
 
 # floorplan: the fixed outline, SRAMs, pins, scan swap, grid
 $(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/rebinner.v FORCE
@@ -185,6 +186,12 @@ $(EXPORT_DIR)/routed.v: $(LAYOUT_DIR)/finish.done
 $(EXPORT_DIR)/%.png: $(EXPORT_DIR)/%.def $(FLOW_VARIABLES) flow/picture.tcl
 	FLOW_VARIABLES=$(FLOW_VARIABLES) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads $(THREADS) flow/picture.tcl
+
+# the README's small picture of the routed layout, in 64 colours
+$(EXPORT_DIR)/routed_small.png: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES) flow/picture.tcl scripts/indexed_png.py
+	FLOW_VARIABLES=$(FLOW_VARIABLES) PICTURE_DEF=$< PICTURE=$(@:.png=_full.png) PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -threads $(THREADS) flow/picture.tcl
+	python3 scripts/indexed_png.py --input $(@:.png=_full.png) --output $@
 
 # layout coloured by unit
 $(EXPORT_DIR)/%_units.txt: $(EXPORT_DIR)/%.v scripts/units.py scripts/netlist.py

@@ -7,4 +7,5 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # cells, SRAMs and pins, with the supply grid left out
-save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
