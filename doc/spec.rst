@@ -683,7 +683,7 @@ never used.
    :alt: routed layout with each unit in its own colour
 
    Routed layout coloured by unit, drawn by ``make picture-units`` from the
-   routed layout of the flow at commit c657f93.
+   routed layout of release 1.0 (commit bdd73d3).
 
 Registers, clock gates and SRAMs are coloured by their instance names. A gate
 takes the unit of the registers that it feeds when they belong to one unit,
