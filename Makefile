@@ -72,7 +72,7 @@ power-sources: layout
 # whole sign-off, outside CI: the layout from a clean checkout, the sign-off command, then the project's
 # own checks of the routed netlist, layout and drop analysis
 SIGNOFF_STEPS = check-scan-flush check-reset check-flop-loads check-copies check-current-density check-top-metal2 \
-                check-floorplan routed-stage-slack clock-skew sram-timing
+                check-floorplan routed-stage-slack clock-skew sram-timing route-gate
 signoff: layout views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	CHECK_NETLIST=$(EXPORT_DIR)/routed.v bash scripts/run_steps.sh $(SIGNOFF_STEPS) || status=1; \
