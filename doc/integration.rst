@@ -248,23 +248,24 @@ to TopMetal2 must be budgeted separately.
    * - figure
      - value
    * - total power
-     - 179.1 mW
+     - 183.0 mW
    * - average supply current
-     - 149 mA
+     - 152 mA
    * - clock network
-     - 23.3 mW
+     - 23.4 mW
    * - SRAMs
-     - 30.0 mW
+     - 31.0 mW
    * - leakage
      - 0.03 mW
    * - worst static drop on ``VDD``
-     - 2.16 mV (0.18%), limit 3%
+     - 2.19 mV (0.18%), limit 3%
    * - worst static rise on ``VSS``
-     - 1.10 mV (0.09%), limit 3%
+     - 1.12 mV (0.09%), limit 3%
    * - current density of the macro's grid
      - at most 0.15 of the technology's DC limits
 
-The activity comes from the testbench's ``workload`` run at 8.0 ns without
+The activity comes from the testbench's ``workload`` run (three bands of the
+reference geometry, 669 us) at 8.0 ns without
 cell delays, so glitch power is left out. The drop is static, from the
 average power of that run. Neither peak current nor dynamic drop was
 analysed.

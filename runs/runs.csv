@@ -14,3 +14,4 @@ tree-nominal-wires,uncommitted,2,global routing (stopped),,,,,,,crossbar_setup.r
 route-9cd3826,9cd3826,2,detailed routing,0.579,0.000,0.072,7,0,2442240,crossbar_setup.rst
 signoff-9cd3826,9cd3826,2,sign-off,0.579,0.000,0.072,7,0,2442240,correlation.rst
 eco-trial,5575e58,2,eco on the routed layout,,,,,0,,crossbar_setup.rst
+release_1_0,bdd73d3,2,sign-off (make signoff and --release),0.579,0.000,0.072,7,0,2442240,release_1_0.rst
