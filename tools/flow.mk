@@ -3,7 +3,9 @@ TOOLS_FLOW_MK := 1
 
 BUILD ?= build
 THREADS ?= 8
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+MACRO ?= rebinner
+# the derivative's top is read only for its own macro
+RTL_FILES ?= $(sort $(filter-out $(if $(filter rebinner3,$(MACRO)),,rtl/rebinner3.v),$(wildcard rtl/*.v)))
 SYNTH_DIR ?= $(BUILD)/synth
 EQUIV_DIR ?= $(BUILD)/equiv
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -34,19 +36,19 @@ FORCE:
 
 # synthesis
 .PHONY: synth
-synth: $(SYNTH_DIR)/rebinner.v
+synth: $(SYNTH_DIR)/$(MACRO).v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(RTL_FILES))
 
-$(SYNTH_DIR)/rebinner.v: $(SYNTH_DIR)/inputs.sha
+$(SYNTH_DIR)/$(MACRO).v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $@
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) "$(RTL_FILES)" $(MACRO) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|^cells|^registers|^area|^worst' $(SYNTH_DIR)/synth.log
 
 # equivalence of a netlist with the RTL, scan shift held off and the scan outputs left out
-EQUIV_NETLIST_synth = $(SYNTH_DIR)/rebinner.v
+EQUIV_NETLIST_synth = $(SYNTH_DIR)/$(MACRO).v
 
 .PHONY: equiv-%
 .PRECIOUS: $(EQUIV_DIR)/%/pass $(EQUIV_DIR)/%/inputs.sha
@@ -58,16 +60,35 @@ $(EQUIV_DIR)/%/inputs.sha: FORCE
 $(EQUIV_DIR)/%/pass: $(EQUIV_DIR)/%/inputs.sha
 	rm -rf $(@D)/in $(@D)/job.yaml $@
 	mkdir -p $(@D)/in
-	$(SYNTH) ref --top rebinner $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(MACRO) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 		--findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1
-	perl -0777 -pe 's/^(module\s+rebinner\s*\()([^;]*?)(\)\s*;)/$$1 . join(", ", grep { $$_ ne "scan_out" } map { s!^\s+|\s+$$!!gr } split(m!,!, $$2)) . $$3/me; s/^(\s*)output(\s+\[15:0\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
+	perl -0777 -pe 's/^(module\s+$(MACRO)\s*\()([^;]*?)(\)\s*;)/$$1 . join(", ", grep { $$_ ne "scan_out" } map { s!^\s+|\s+$$!!gr } split(m!,!, $$2)) . $$3/me; s/^(\s*)output(\s+\[15:0\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
 		$(EQUIV_NETLIST_$*) > $(@D)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	# Where the reference holds x, any value of the netlist passes there.
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/findings.txt; then golden=dont_care; else golden=free; fi; \
-	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' -e 's|@TOP@|$(MACRO)|' \
 		-e "s|@GOLDEN_X@|$$golden|" tools/eqcheck.yaml > $(@D)/job.yaml
 	cd $(realpath $(@D)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 	touch $@
 
 endif
+
+# rebinner's netlist against release 1.0's, synthesized again from that commit, register by register
+RELEASE_COMMIT = bdd73d3
+RELEASE_DIR = $(BUILD)/release_1_0
+.PHONY: equiv-release
+equiv-release: $(SYNTH_DIR)/rebinner.v
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/tree $(RELEASE_DIR)/check/in
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/tree
+	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/tree synth BUILD=$(abspath $(RELEASE_DIR)) THREADS=$(THREADS) \
+		> $(RELEASE_DIR)/synth.log 2>&1 || { tail -20 $(RELEASE_DIR)/synth.log; exit 1; }
+	cp $(RELEASE_DIR)/synth/rebinner.v $(RELEASE_DIR)/check/in/release.v
+	cp $(SYNTH_DIR)/rebinner.v $(RELEASE_DIR)/check/in/current.v
+	cd "$$(realpath $(RELEASE_DIR))/check" && $(EQUIV) in/release.v in/current.v --top rebinner $(addprefix --lib ,$(SLOW_LIBS)) \
+		--paired --clock clk --threads $(THREADS) --report report.json > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	tail -3 $(RELEASE_DIR)/check/eqcheck.log
+	cmp -s $(RELEASE_DIR)/check/in/release.v $(RELEASE_DIR)/check/in/current.v \
+		&& echo "equiv-release: the netlist is also equal to release 1.0's byte for byte" \
+		|| echo "equiv-release: the netlist differs in text from release 1.0's and is equivalent"

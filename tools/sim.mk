@@ -7,8 +7,18 @@ SRAM_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bis
                $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 MODEL_DEFINES := FUNCTIONAL
 
+# lane count of the benches: 2 for rebinner, 3 for rebinner3 on tests/cases_3_lanes
+LANES ?= $(if $(filter rebinner3,$(MACRO)),3,2)
+ifeq ($(LANES),2)
+BENCH_DEFINES :=
+SIM_DIR := build/sim
+else
+BENCH_DEFINES := BENCH_LANES=$(LANES)
+SIM_DIR := build/sim_$(LANES)_lanes
+endif
+
 # sources and runs
-RTL_FILES := $(sort $(wildcard rtl/*.v))
+SIM_RTL_FILES := $(sort $(wildcard rtl/*.v))
 BENCH_FILES := tb/rebinner_tb.sv
 LANE_BENCH_FILES := tb/lane_latency_tb.sv
 BENCH_TOP := rebinner_tb
@@ -22,7 +32,6 @@ PERIOD_NS ?= 8.0
 THREADS ?= 8
 
 # build folders and tool options
-SIM_DIR := build/sim
 VERILATOR_DIR := $(SIM_DIR)/verilator
 RANDOM_VERILATOR_DIR := $(SIM_DIR)/verilator_random
 LANE_VERILATOR_DIR := $(SIM_DIR)/verilator_lane
@@ -31,10 +40,10 @@ FILE_LIST := $(SIM_DIR)/rebinner_tb.f
 LANE_FILE_LIST := $(SIM_DIR)/lane_latency_tb.f
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                   $(addprefix +define+,$(MODEL_DEFINES)) --build-jobs $(THREADS)
-POPPY_FLAGS := --threads 1 --build-threads $(THREADS) $(addprefix +define+,$(MODEL_DEFINES))
+                   $(addprefix +define+,$(MODEL_DEFINES) $(BENCH_DEFINES)) --build-jobs $(THREADS)
+POPPY_FLAGS := --threads 1 --build-threads $(THREADS) $(addprefix +define+,$(MODEL_DEFINES) $(BENCH_DEFINES))
 
-.PHONY: cases sim-verilator sim-verilator-build sim-poppy sim-poppy-all \
+.PHONY: cases sim-verilator sim-verilator-build sim-poppy sim-poppy-all sim-probes \
         sim-random-start sim-random-start-verilator sim-random-start-poppy \
         sim-latency sim-latency-verilator sim-latency-poppy
 
@@ -42,10 +51,10 @@ cases:
 	python3 model/make_cases.py
 
 # verilator, as the sign-off runs it: one build, one run per test from the project root
-$(VERILATOR_DIR)/$(BENCH_TOP): $(RTL_FILES) $(BENCH_FILES)
+$(VERILATOR_DIR)/$(BENCH_TOP): $(SIM_RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(VERILATOR_DIR)
 	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(VERILATOR_DIR) -o $(BENCH_TOP) \
-	  $(BENCH_FILES) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
+	  $(BENCH_FILES) $(SIM_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
 
 sim-verilator-build: $(VERILATOR_DIR)/$(BENCH_TOP)
 
@@ -65,10 +74,25 @@ sim-verilator: $(VERILATOR_DIR)/$(BENCH_TOP)
 	printf 'total %.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	exit $$status
 
+# workload with probes inside the design, beside the cycle model; never part of the sign-off bench
+PROBE_VERILATOR_DIR := $(SIM_DIR)/verilator_probes
+
+$(PROBE_VERILATOR_DIR)/$(BENCH_TOP): $(SIM_RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(PROBE_VERILATOR_DIR)
+	verilator $(VERILATOR_FLAGS) +define+BENCH_PROBES --top-module $(BENCH_TOP) --Mdir $(PROBE_VERILATOR_DIR) \
+	  -o $(BENCH_TOP) $(BENCH_FILES) $(SIM_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
+
+sim-probes: $(PROBE_VERILATOR_DIR)/$(BENCH_TOP)
+	mkdir -p $(LOG_DIR)
+	$(PROBE_VERILATOR_DIR)/$(BENCH_TOP) +test=workload +period_ns=$(PERIOD_NS) > $(LOG_DIR)/probes_workload.log 2>&1; \
+	  grep -E '^(workload|input|probe|FIGURE|BENCH)' $(LOG_DIR)/probes_workload.log
+	@grep -E '^BENCH (PASS|FAIL)' $(LOG_DIR)/probes_workload.log | tail -1 | grep -q '^BENCH PASS$$'
+	python3 model/cycle_model.py --lanes $(LANES) --bands 3 --per-band | tee $(LOG_DIR)/probes_model.log
+
 # poppy, four states
-$(FILE_LIST): $(RTL_FILES) $(BENCH_FILES)
+$(FILE_LIST): $(SIM_RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) > $@
+	printf '%s\n' $(BENCH_FILES) $(SIM_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) > $@
 
 sim-poppy: $(FILE_LIST)
 	mkdir -p $(LOG_DIR)
@@ -100,10 +124,10 @@ sim-random-start-poppy: $(FILE_LIST)
 	@tail -1 $(LOG_DIR)/poppy_random_start_$(SEED).log | grep -q '^BENCH PASS$$'
 
 # every variable without an initial value starts random, the design's among them
-$(RANDOM_VERILATOR_DIR)/$(BENCH_TOP): $(RTL_FILES) $(BENCH_FILES)
+$(RANDOM_VERILATOR_DIR)/$(BENCH_TOP): $(SIM_RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(RANDOM_VERILATOR_DIR)
 	verilator $(VERILATOR_FLAGS) --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
-	  --Mdir $(RANDOM_VERILATOR_DIR) -o $(BENCH_TOP) $(BENCH_FILES) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
+	  --Mdir $(RANDOM_VERILATOR_DIR) -o $(BENCH_TOP) $(BENCH_FILES) $(SIM_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
 
 sim-random-start-verilator: $(RANDOM_VERILATOR_DIR)/$(BENCH_TOP)
 	mkdir -p $(LOG_DIR)
@@ -114,14 +138,14 @@ sim-random-start-verilator: $(RANDOM_VERILATOR_DIR)/$(BENCH_TOP)
 sim-random-start: sim-random-start-poppy sim-random-start-verilator
 
 # lane latency
-$(LANE_VERILATOR_DIR)/$(LANE_BENCH_TOP): $(RTL_FILES) $(LANE_BENCH_FILES)
+$(LANE_VERILATOR_DIR)/$(LANE_BENCH_TOP): $(SIM_RTL_FILES) $(LANE_BENCH_FILES)
 	mkdir -p $(LANE_VERILATOR_DIR)
 	verilator $(VERILATOR_FLAGS) --top-module $(LANE_BENCH_TOP) --Mdir $(LANE_VERILATOR_DIR) -o $(LANE_BENCH_TOP) \
-	  $(LANE_BENCH_FILES) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
+	  $(LANE_BENCH_FILES) $(SIM_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
 
-$(LANE_FILE_LIST): $(RTL_FILES) $(LANE_BENCH_FILES)
+$(LANE_FILE_LIST): $(SIM_RTL_FILES) $(LANE_BENCH_FILES)
 	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(LANE_BENCH_FILES) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) > $@
+	printf '%s\n' $(LANE_BENCH_FILES) $(SIM_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) > $@
 
 sim-latency-verilator: $(LANE_VERILATOR_DIR)/$(LANE_BENCH_TOP)
 	mkdir -p $(LOG_DIR)
