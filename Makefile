@@ -1,6 +1,13 @@
 SHELL := /bin/bash
 
+# macro to build: rebinner (two lanes) or its derivative rebinner3 (three lanes), each in its own build folder
+MACROS = rebinner rebinner3
+MACRO ?= rebinner
+ifeq ($(MACRO),rebinner)
 BUILD ?= build
+else
+BUILD ?= build/$(MACRO)
+endif
 THREADS ?= 8
 
 include flow/flow.mk
@@ -8,7 +15,7 @@ include flow/views.mk
 include tools/sim.mk
 include checks.mk
 
-SIGNOFF_CONFIG = signoff/rebinner.toml
+SIGNOFF_CONFIG = signoff/$(MACRO).toml
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 
@@ -29,9 +36,11 @@ model:
 	python3 model/cycle_model.py --lanes 3 --four-reads
 
 cases-check:
-	rm -rf $(BUILD)/cases
+	rm -rf $(BUILD)/cases $(BUILD)/cases_3_lanes
 	python3 model/make_cases.py --output $(BUILD)/cases
 	diff -r tests/cases $(BUILD)/cases
+	python3 model/make_cases.py --lanes 3 --output $(BUILD)/cases_3_lanes
+	diff -r tests/cases_3_lanes $(BUILD)/cases_3_lanes
 
 # proofs behind the equivalent mutants of the specification, and the deliberately wrong
 # properties that each proof must fail
@@ -67,7 +76,7 @@ route-gate: layout final-timing
 
 # supply feed points for the drop analysis, from the routed layout
 power-sources: layout
-	python3 scripts/power_sources.py --def $(RESULTS)/final.def --output signoff/power_sources.toml
+	python3 scripts/power_sources.py --def $(RESULTS)/final.def --output signoff/power_sources_$(MACRO).toml
 
 # whole sign-off, outside CI: the layout from a clean checkout, the sign-off command, then the project's
 # own checks of the routed netlist, layout and drop analysis

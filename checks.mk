@@ -6,7 +6,7 @@ CHECK_NETLIST ?= $(EXPORT_DIR)/placed.v
 COPY_REPORT ?= $(REPORTS)/3_copies.rpt
 SIGNOFF_DEF ?= $(RESULTS)/final.def
 CHECK_GDS ?= $(RESULTS)/6_final.gds
-IR_DIR ?= $(SIGNOFF_OUT)/rebinner/ir
+IR_DIR ?= $(SIGNOFF_OUT)/$(MACRO)/ir
 CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 CHECK_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
@@ -40,10 +40,10 @@ check-top-metal2:
 	$(CHECK_RUN) $(KLAYOUT_PYTHON) scripts/no_top_metal2.py --gds $(CHECK_GDS) --map $(LAYER_MAP)
 
 # hand-off views against the netlist's ports, the chip's layers and the slow model's port budgets
-CHECK_VIEW_NETLIST ?= $(VIEW_DIR)/rebinner.v
-CHECK_VIEW_LEF ?= $(VIEW_DIR)/rebinner.lef
-CHECK_VIEW_GDS ?= $(VIEW_DIR)/rebinner.gds
-CHECK_VIEW_LIBERTY ?= $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rebinner_$(corner).lib)
+CHECK_VIEW_NETLIST ?= $(VIEW_DIR)/$(MACRO).v
+CHECK_VIEW_LEF ?= $(VIEW_DIR)/$(MACRO).lef
+CHECK_VIEW_GDS ?= $(VIEW_DIR)/$(MACRO).gds
+CHECK_VIEW_LIBERTY ?= $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(MACRO)_$(corner).lib)
 CHECK_VIEW_SDC ?= constraints/func.sdc
 check-views:
 	$(CHECK_RUN) $(KLAYOUT_PYTHON) scripts/check_views.py --netlist $(CHECK_VIEW_NETLIST) --lef $(CHECK_VIEW_LEF) \

@@ -18,10 +18,10 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-proc capture_clock_pins {bank} {
+proc capture_clock_pins {scope} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match "u_bank_${bank}.stage4_word*" [$inst getName]] && [set pin [$inst findITerm CLK]] ne "NULL"} {
+        if {[string match "${scope}stage4_word*" [$inst getName]] && [set pin [$inst findITerm CLK]] ne "NULL"} {
             lappend pins $pin
         }
     }
@@ -33,12 +33,17 @@ proc loads {net} {
 }
 
 # flops' mean arrival, capture registers aside
-set banks [lsort -integer [lmap inst [$block getInsts] {
-    if {[regexp {^u_bank_(\d+)\.u_sram$} [$inst getName] -> bank]} {set bank} else continue
-}]]
+# A bank's cells share the scope of its SRAM, which the derivative's top puts below its core instance.
+set scopes {}
+foreach inst [$block getInsts] {
+    if {[regexp {^((?:.*\.)?u_bank_(\d+)\.)u_sram$} [$inst getName] -> scope bank]} {
+        dict set scopes $bank $scope
+    }
+}
+set banks [lsort -integer [dict keys $scopes]]
 set capture_names {}
 foreach bank $banks {
-    foreach iterm [capture_clock_pins $bank] {
+    foreach iterm [capture_clock_pins [dict get $scopes $bank]] {
         dict set capture_names [[$iterm getInst] getName] 1
     }
 }
@@ -56,11 +61,12 @@ puts [format "bank clocks: %d flops from %.3f to %.3f ns, mean %.3f ns, capture 
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $flop_mean $lead]
 
 foreach bank $banks {
-    set gate [$block findInst "u_bank_${bank}.u_capture_gate.u_cell"]
-    set sram [$block findInst "u_bank_${bank}.u_sram"]
+    set scope [dict get $scopes $bank]
+    set gate [$block findInst "${scope}u_capture_gate.u_cell"]
+    set sram [$block findInst "${scope}u_sram"]
     set gate_clock [$gate findITerm CLK]
     set sram_clock [$sram findITerm A_CLK]
-    set captures [capture_clock_pins $bank]
+    set captures [capture_clock_pins $scope]
     set capture_before [mean [lmap iterm $captures {late_arrival $iterm}]]
     set behind [expr {$capture_before - [late_arrival $gate_clock]}]
     set target [expr {$flop_mean - $lead - $behind}]

@@ -46,6 +46,15 @@ foreach sram [$block getInsts] {
         utl::error FLW 42 "[$sram getName] has [llength $captures] capture registers"
     }
 
+    # A capture register drives its word across the crossbar to every lane. Where the macro names a
+    # stronger scan flop for it, it takes that cell.
+    if {[info exists ::env(CAPTURE_REGISTER_CELL)] && $::env(CAPTURE_REGISTER_CELL) ne ""} {
+        set strong [[ord::get_db] findMaster $::env(CAPTURE_REGISTER_CELL)]
+        foreach entry $captures {
+            [lindex $entry 0] swapMaster $strong
+        }
+    }
+
     # rows of the channel next to the pins, past the halo
     set master [[lindex $captures 0 0] getMaster]
     set height [$master getHeight]

@@ -17,7 +17,7 @@ proc clone_center {box} {
 }
 
 # {leaves cells}: leaves as {iterm polarity x y pin} or {bterm polarity x y port}, cells as the buffers
-# and inverters in between. A buffer that drives a port stays, as a leaf.
+# and inverters in between. A buffer that drives a port stays, as a port's leaf, and with the register.
 proc clone_tree {net polarity} {
     set leaves {}
     set cells {}
@@ -34,7 +34,8 @@ proc clone_tree {net polarity} {
             lappend leaves {*}$more
             lappend cells $inst {*}$inner
         } else {
-            lappend leaves [list $iterm $polarity {*}[clone_center [$inst getBBox]] pin]
+            set kind [expr {$output ne "NULL" ? "port" : "pin"}]
+            lappend leaves [list $iterm $polarity {*}[clone_center [$inst getBBox]] $kind]
         }
     }
     foreach bterm [$net getBTerms] {

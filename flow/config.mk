@@ -1,11 +1,12 @@
-export DESIGN_NAME = rebinner
-export PLATFORM = ihp-sg13g2
-
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 
+MACRO ?= rebinner
+export DESIGN_NAME = $(MACRO)
+export PLATFORM = ihp-sg13g2
+
 # synthesis
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/rebinner.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/$(MACRO).v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export MODE_SDC = $(SDC_FILE)
 export FLOW_SCAN_FREE = 1
@@ -27,15 +28,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
 
 # floorplan
-# outline fixed at RTL freeze, as derived in the specification's floorplan section
-export DIE_AREA = 0 0 2694.80 1924.88
-export CORE_AREA = 25 25 2669.80 1899.88
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
-export SRAM_STRIP = 170
 export SRAM_CHANNEL = 170
 export SRAM_HALO = 10
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
@@ -75,3 +72,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # repair after routing, on the sign-off's extraction
 export ECO_SETUP_MARGIN = 0.0
 export ECO_HOLD_MARGIN = 0.0
+
+# outline, SRAM columns, regions and repair settings of the macro, as derived in the specification's
+# floorplan section
+include $(FLOW_DIR)/$(MACRO).mk

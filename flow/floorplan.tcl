@@ -49,7 +49,8 @@ if {$column_height > $core_top - $core_bottom} {
 set column_top [expr {$core_top - ($core_top - $core_bottom - $column_height) / 2}]
 set site_width 0.48
 set west_x [expr {$core_left + round($strip / $site_width) * $site_width}]
-set east_x [expr {$core_right - round(($strip + $sram_width) / $site_width) * $site_width}]
+set east_strip [expr {[info exists ::env(SRAM_EAST_STRIP)] ? $::env(SRAM_EAST_STRIP) : $strip}]
+set east_x [expr {$core_right - round(($east_strip + $sram_width) / $site_width) * $site_width}]
 
 # Bank k = 2 x group + parity: even banks in the west column, odd banks in the east, group 0 at the north.
 # The northern SRAM of a pair stands R0 with its pins down, the southern one MX with its pins up,
@@ -93,4 +94,63 @@ foreach bank [lsort -integer [dict keys $banks]] {
     set blockage [odb::dbBlockage_create $block [$north xMin] [expr {[$south yMax] + $margin}] \
         [$north xMax] [expr {[$north yMin] - $margin}]]
     $blockage setSoft
+}
+
+# Unit regions guide the global placement, which keeps every cell of a region inside its boxes and
+# every other cell outside them. Cells take the units that the synthesized netlist's unit map gives;
+# a cell that the map lacks, such as a tie cell, takes the region of its first load.
+if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
+    source $::env(UNIT_REGIONS)
+    set region_of_unit {}
+    foreach {region units boxes} $unit_regions {
+        foreach unit $units {
+            dict set region_of_unit $unit $region
+        }
+    }
+    set unit_of {}
+    set map [open $::env(UNIT_MAP)]
+    while {[gets $map line] >= 0} {
+        lassign $line unit name
+        dict set unit_of $name $unit
+    }
+    close $map
+
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $unit_of $name]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    foreach load [[$iterm getNet] getITerms] {
+                        if {[$load isInputSignal]} {
+                            set name [string map {\\ {}} [[$load getInst] getName]]
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        if {[dict exists $unit_of $name] && [dict exists $region_of_unit [dict get $unit_of $name]]} {
+            dict lappend members [dict get $region_of_unit [dict get $unit_of $name]] $inst
+        }
+    }
+
+    foreach {region units boxes} $unit_regions {
+        set area [odb::dbRegion_create $block $region]
+        foreach box $boxes {
+            lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+            odb::dbBox_create $area $x0 $y0 $x1 $y1
+        }
+        set group [odb::dbGroup_create $area $region]
+        if {![dict exists $members $region]} {
+            utl::error FLW 5 "region $region takes no cell"
+        }
+        foreach inst [dict get $members $region] {
+            $group addInst $inst
+        }
+        puts [format "region %-8s %6d cells of %s in %d boxes" $region [llength [dict get $members $region]] $units [llength $boxes]]
+    }
 }

@@ -1,21 +1,21 @@
 include tools/flow.mk
 
 LAYOUT_DIR = $(BUILD)/flow
-RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/rebinner/base
-LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/rebinner/base
-REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/rebinner/base
-EXPORT_DIR = $(BUILD)/rebinner
+RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(MACRO)/base
+LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/$(MACRO)/base
+REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/$(MACRO)/base
+EXPORT_DIR = $(BUILD)/$(MACRO)
 FLOW_VARIABLES = $(LAYOUT_DIR)/settings.tcl
 ORFS = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_DIR)) NUM_CORES=$(THREADS) \
-       SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR))/rebinner.v $(PNR_VARIABLES) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk MACRO=$(MACRO) WORK_HOME=$(abspath $(LAYOUT_DIR)) NUM_CORES=$(THREADS) \
+       SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR))/$(MACRO).v $(if $(UNIT_MAP),UNIT_MAP=$(abspath $(UNIT_MAP))) $(PNR_VARIABLES) \
        -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
 SRAM_VIEWS = $(addprefix $(LAYOUT_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/rebinner.v constraints/func.sdc flow/layer_rc.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(MACRO).v constraints/func.sdc flow/layer_rc.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_twins.tcl flow/scan_swap.tcl flow/pins.tcl \
-                   flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/layer_rc.tcl flow/first_placement.tcl flow/capture.tcl flow/scan_stitch.tcl flow/last_placement.tcl flow/clone.tcl \
+                   flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl flow/$(MACRO).mk $(wildcard flow/$(MACRO)_regions.tcl) $(UNIT_MAP)
+PLACE_INPUTS = flow/layer_rc.tcl flow/open_regions.tcl flow/first_placement.tcl flow/capture.tcl flow/scan_stitch.tcl flow/last_placement.tcl flow/clone.tcl \
                flow/scan_enable.tcl
 CTS_INPUTS = flow/layer_rc.tcl flow/cts.tcl flow/bank_clocks.tcl constraints/func.sdc
 GRT_INPUTS = flow/layer_rc.tcl flow/global_route.tcl
@@ -24,9 +24,9 @@ ROUTE_INPUTS = flow/detail_route.tcl
 # A stage is redone when its inputs or the flow's values of its settings change.
 FLOORPLAN_SETTINGS = DESIGN_NAME PLATFORM SDC_FILE MODE_SDC FLOW_SCAN_FREE ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES \
                      FAST_LIB_FILES CORNERS DONT_USE_CELLS DIE_AREA CORE_AREA LAYER_PARASITICS_FILE MAKE_TRACKS \
-                     FASTROUTE_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS MACRO_PLACEMENT_TCL SRAM_STRIP SRAM_CHANNEL \
+                     FASTROUTE_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS MACRO_PLACEMENT_TCL SRAM_STRIP SRAM_EAST_STRIP SRAM_CHANNEL UNIT_REGIONS \
                      SRAM_HALO MACRO_PLACE_HALO TAPCELL_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-PLACE_SETTINGS = PLACE_DENSITY POST_GLOBAL_PLACE_SKIP_IO_TCL POST_DETAIL_PLACE_TCL REGISTER_LOAD_LIMIT CORNERS
+PLACE_SETTINGS = PLACE_DENSITY CAPTURE_REGISTER_CELL GPL_TIMING_DRIVEN POST_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL POST_DETAIL_PLACE_TCL REGISTER_LOAD_LIMIT CORNERS
 CTS_SETTINGS = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL BANK_CLOCK_LEAD BANK_CLOCK_BUFFER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CORNERS
 GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL FILL_CELLS DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT
@@ -48,8 +48,13 @@ picture: $(EXPORT_DIR)/placed.png
 picture-units: $(EXPORT_DIR)/routed_units.png
 picture-small: $(EXPORT_DIR)/routed_small.png
 
+# unit of every cell of the synthesized netlist, for the regions of a macro that has them
+UNIT_MAP = $(if $(wildcard flow/$(MACRO)_regions.tcl),$(SYNTH_DIR)/$(MACRO)_units.txt)
+$(SYNTH_DIR)/$(MACRO)_units.txt: $(SYNTH_DIR)/$(MACRO).v scripts/units.py scripts/netlist.py
+	python3 scripts/units.py --split --netlist $< --lef $(CELL_LEFS) --output $@
+
 # floorplan: the fixed outline, SRAMs, pins, scan swap, grid
-$(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/rebinner.v FORCE
+$(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/$(MACRO).v $(UNIT_MAP) FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(call settings,$(FLOORPLAN_SETTINGS)))
 
 $(LAYOUT_DIR)/floorplan.done: $(LAYOUT_DIR)/floorplan.sha
@@ -59,7 +64,7 @@ $(LAYOUT_DIR)/floorplan.done: $(LAYOUT_DIR)/floorplan.sha
 		sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $(PLATFORM_DIR)/lib/$$view > $(LAYOUT_DIR)/views/$$view; \
 	done
 	! grep -l 'max_capacitance.*e-' $(SRAM_VIEWS)
-	cp $(SYNTH_DIR)/rebinner.v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/$(MACRO).v $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 	touch $@
@@ -140,7 +145,7 @@ $(RESULTS)/final.def: $(LAYOUT_DIR)/finish.done
 # the flow's settings for scripts of the project
 FLOW_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES CORNERS RCX_RULES PLATFORM_DIR MODE_SDC \
                 DIE_AREA CORE_AREA LAYER_PARASITICS_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_CHANNEL SRAM_HALO \
-                BANK_CLOCK_LEAD
+                BANK_CLOCK_LEAD UNIT_REGIONS
 
 $(FLOW_VARIABLES): $(LAYOUT_DIR)/floorplan.done flow/config.mk
 	$(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/p' > $@
@@ -193,9 +198,13 @@ $(EXPORT_DIR)/routed_small.png: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES) flow/
 		openroad -exit -no_init -threads $(THREADS) flow/picture.tcl
 	python3 scripts/indexed_png.py --input $(@:.png=_full.png) --output $@
 
+# unit map of the placed netlist, for the regions
+$(EXPORT_DIR)/%_map.txt: $(EXPORT_DIR)/%.v scripts/units.py scripts/netlist.py
+	python3 scripts/units.py --split --netlist $< --lef $(CELL_LEFS) --output $@
+
 # layout coloured by unit
 $(EXPORT_DIR)/%_units.txt: $(EXPORT_DIR)/%.v scripts/units.py scripts/netlist.py
-	python3 scripts/units.py --netlist $< --lef $(CELL_LEFS) --output $@
+	python3 scripts/units.py $(if $(UNIT_MAP),--split) --netlist $< --lef $(CELL_LEFS) --output $@
 
 # Highlights are drawn only while the GUI runs, so openroad takes -gui on the offscreen platform. Qt writes
 # every blended shade of the cell outlines, so the picture is written again with 64 colours to keep it small.
@@ -206,8 +215,9 @@ $(EXPORT_DIR)/%_units.png: $(EXPORT_DIR)/%.def $(EXPORT_DIR)/%_units.txt $(FLOW_
 	python3 scripts/indexed_png.py --input $(@:.png=_full.png) --output $@
 
 # floorplan and scan targets
-check-floorplan: $(EXPORT_DIR)/placed.def $(EXPORT_DIR)/floorplan.def $(FLOW_VARIABLES)
+check-floorplan: $(EXPORT_DIR)/placed.def $(EXPORT_DIR)/floorplan.def $(FLOW_VARIABLES) $(if $(UNIT_MAP),$(EXPORT_DIR)/placed_map.txt)
 	FLOW_VARIABLES=$(FLOW_VARIABLES) CHECK_PLACED_DEF=$(EXPORT_DIR)/placed.def CHECK_FLOORPLAN_DEF=$(EXPORT_DIR)/floorplan.def \
+		CHECK_MACRO=$(MACRO) CHECK_UNITS=$(EXPORT_DIR)/placed_map.txt \
 		$(PNR_RUN) scripts/check_floorplan.tcl
 
 # the sign-off's extraction of the routed layout, one file a corner, and the final timing on it

@@ -8,21 +8,27 @@ read_def $::env(PICTURE_DEF)
 
 # highlight group and legend colour of each unit; cells without a group keep the grey of the cell view
 set groups {
-    u_bank      {3 magenta "SRAMs and capture registers"}
-    u_writer    {2 cyan    "writer and write buffers"}
-    u_arbiter   {4 red     "arbiter and crossbar"}
-    u_crossbar  {4 red     ""}
-    u_generator {7 blue    "offset generator"}
-    u_lane_0    {0 green   "lane 0"}
-    u_lane_1    {1 yellow  "lane 1"}
-    other       {- gray    "other cells (input, geometry, reset, clock and scan)"}
+    u_bank        {3 magenta     "SRAMs and capture registers"}
+    u_writer      {2 cyan        "writer and write buffers"}
+    u_writer_even {2 cyan        ""}
+    u_writer_odd  {2 cyan        ""}
+    u_arbiter     {4 red         "arbiter and crossbar"}
+    u_crossbar    {4 red         ""}
+    u_generator   {7 blue        "offset generator"}
+    u_lane_0      {0 green       "lane 0"}
+    u_lane_1      {1 yellow      "lane 1"}
+    u_lane_2      {5 dark_green  "lane 2"}
+    u_output      {6 dark_magenta "output queues"}
+    other         {- gray        "other cells (input, geometry, reset, clock and scan)"}
 }
 
+set shown {other 1}
 set units [open $::env(PICTURE_UNITS)]
 while {[gets $units line] >= 0} {
     lassign [split $line] unit name
     if {[dict exists $groups $unit]} {
         gui::highlight_inst [string map {[ \\[ ] \\]} $name] [lindex [dict get $groups $unit] 0]
+        dict set shown $unit 1
     }
 }
 close $units
@@ -35,7 +41,7 @@ set strip [expr {0.2 * $height}]
 set entry 0
 foreach {unit group} $groups {
     lassign $group highlight color text
-    if {$text eq ""} {
+    if {$text eq "" || ![dict exists $shown $unit]} {
         continue
     }
     set x [expr {[lindex {0.01 0.37 0.69} [expr {$entry % 3}]] * $width}]

@@ -165,6 +165,9 @@ class Simulation:
         self.priority_rises = []
         self.input_stalls = {"high mark": 0, "full": 0, "slot": 0, "band hold": 0, "config hold": 0}
         self.input_stall_cycles = []
+        self.input_stall_bands = []
+        self.refusals = []
+        self.switch_ready = []
         self.accepted = 0
         self.read_errors = []
         self.last_beats = {}
@@ -357,6 +360,7 @@ class Simulation:
             else:
                 self.input_stalls[cause] += 1
                 self.input_stall_cycles.append(cycle)
+                self.input_stall_bands.append(self.source[0][1])
 
         # writes
         for bank in taken:
@@ -387,6 +391,7 @@ class Simulation:
             if head is not None and not granted:
                 lane.stall += 1
                 lane.stall_causes[cause] += 1
+                self.refusals.append((cycle, lane.index, cause))
                 if lane.stall > lane.longest_stall:
                     lane.longest_stall = lane.stall
                     lane.longest_stall_cycle = cycle
@@ -434,6 +439,7 @@ class Simulation:
                 activity = True
         elif self.pending and not self.generating and all(lane.finished() for lane in lanes):
             self.switch_timer = SWITCH_CYCLES
+            self.switch_ready.append(cycle)
 
         if activity:
             self.last_activity = cycle
@@ -604,7 +610,56 @@ def report(arguments, argv):
         after = simulation.last_beats.get((arguments.bands - 1, middle))
         if before is not None and after is not None:
             print(f"all bands: {(after - before) / (parallel_views * (arguments.bands - 1)):.2f} cycles per view")
+    if arguments.per_band:
+        report_bands(simulation)
     return 1 if simulation.hang or simulation.read_errors else 0
+
+
+def report_bands(simulation):
+    # bands as the testbench's probes count them: from one band start to the next, the cycles
+    # before the first start in band 0, and input stalls by the band of the beat held
+    starts = simulation.band_starts
+    bands = len(starts)
+
+    def band_of(cycle):
+        index = sum(1 for start in starts if start <= cycle) - 1
+        return max(index, 0)
+
+    buffers = [(buffer % 2, buffer // 2) for buffer in range(4)]
+    peaks = [[0] * 4 for _ in range(bands)]
+    for cycle, occupancy in enumerate(simulation.occupancy):
+        fill = dict(zip(sorted(simulation.fifos), occupancy))
+        band = band_of(cycle)
+        for buffer, key in enumerate(buffers):
+            peaks[band][buffer] = max(peaks[band][buffer], fill.get(key, 0))
+    rises = [0] * bands
+    for cycle, _ in simulation.priority_rises:
+        rises[band_of(cycle)] += 1
+    held = [0] * len(simulation.band_registers)
+    for band in simulation.input_stall_bands:
+        held[band] += 1
+    refusals = [[0] * simulation.lane_count for _ in range(bands)]
+    causes = [{"lane": 0, "writer": 0, "credit": 0} for _ in range(bands)]
+    for cycle, lane, cause in simulation.refusals:
+        refusals[band_of(cycle)][lane] += 1
+        causes[band_of(cycle)][cause] += 1
+
+    for band in range(bands):
+        parallel_views = simulation.band_registers[band]["parallel_views"]
+        first = STEADY_MARGIN
+        last = first + simulation.groups * ((parallel_views - first - 24) // simulation.groups)
+        steady = simulation.cycles_per_view(band, first, last)
+        print(f"band {band} from cycle {starts[band]}: views {first} to {last} at "
+              f"{'-' if steady is None else f'{steady:.2f}'} cycles per view")
+        print(f"band {band}: write buffer peaks {' '.join(str(peak) for peak in peaks[band])}, "
+              f"high mark reached {rises[band]} times, {held[band]} input cycles held")
+        print(f"band {band}: {sum(refusals[band])} grant refusals "
+              f"(lanes {', '.join(str(count) for count in refusals[band])}), "
+              f"by cause: {', '.join(f'{name} {count}' for name, count in causes[band].items())}")
+        if band + 1 < bands:
+            ready = simulation.switch_ready[band + 1]
+            print(f"band {band} to {band + 1}: lanes finished in cycle {ready}, band start in cycle "
+                  f"{starts[band + 1]}, {starts[band + 1] - ready} cycles")
 
 
 def main():
@@ -632,6 +687,8 @@ def main():
                         help="send the configuration packet before the first band only")
     parser.add_argument("--stop", action="append", default=[], metavar="LANE:CYCLE:CYCLES",
                         help="hold a lane's TREADY low")
+    parser.add_argument("--per-band", action="store_true",
+                        help="buffer peaks, grant refusals and held input cycles of each band")
     arguments = parser.parse_args()
     return report(arguments, sys.argv[1:])
 

@@ -14,8 +14,21 @@ proc microns {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
+# outline of each macro, fixed as the specification derives it
+set outlines {
+    rebinner  {{0 0 2694.80 1924.88} {25 25 2669.80 1899.88}}
+    rebinner3 {{0 0 3072.60 2194.72} {25.44 26.46 3047.52 2169.72}}
+}
+set macro $::env(CHECK_MACRO)
+if {![dict exists $outlines $macro]} {
+    puts "FAIL  no outline is fixed for $macro"
+    exit 1
+}
+lassign [dict get $outlines $macro] die_target core_target
+lassign $die_target - - die_width_target die_height_target
+
 # flow settings
-foreach {name target} {DIE_AREA {0 0 2694.80 1924.88} CORE_AREA {25 25 2669.80 1899.88} MAX_ROUTING_LAYER Metal5} {
+foreach {name target} [list DIE_AREA $die_target CORE_AREA $core_target MAX_ROUTING_LAYER Metal5] {
     set value [expr {[info exists ::env($name)] ? $::env($name) : "unset"}]
     check {[llength $value] == [llength $target] && [lsearch -exact -not [lmap have $value want $target {
         expr {$have eq $want || ([string is double -strict $have] && [string is double -strict $want] && $have == $want)}
@@ -42,8 +55,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-check {abs($die_width - 2694.80) < 0.001 && abs($die_height - 1924.88) < 0.001} \
-    [format "die %.2f x %.2f um (%.4f:1), fixed at 2694.80 x 1924.88 um" $die_width $die_height [expr {$die_width / $die_height}]]
+check {abs($die_width - $die_width_target) < 0.001 && abs($die_height - $die_height_target) < 0.001} \
+    [format "die %.2f x %.2f um (%.4f:1), fixed at %.2f x %.2f um" $die_width $die_height [expr {$die_width / $die_height}] \
+        $die_width_target $die_height_target]
 set margins [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
     [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
 check {[tcl::mathfunc::min {*}$margins] >= 25.0 && [tcl::mathfunc::max {*}$margins] < 29.0} \
@@ -160,6 +174,44 @@ dict for {bank inst} $banks {
         }
     }
     check {$rows == 0} "no row runs under bank $bank"
+}
+
+# unit regions: the share of each region's cell area, by the placed netlist's unit map, that lies in its boxes
+if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
+    source $::env(UNIT_REGIONS)
+    set unit_of {}
+    set map [open $::env(CHECK_UNITS)]
+    while {[gets $map line] >= 0} {
+        lassign $line unit name
+        dict set unit_of $name $unit
+    }
+    close $map
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {region units boxes} $unit_regions {
+        set inside 0.0
+        set total 0.0
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {![dict exists $unit_of $name] || [dict get $unit_of $name] ni $units} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set area [expr {[microns [$box dx]] * [microns [$box dy]]}]
+            set total [expr {$total + $area}]
+            foreach limits $boxes {
+                lassign $limits x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set inside [expr {$inside + $area}]
+                    break
+                }
+            }
+        }
+        set share [expr {$total > 0 ? $inside / $total : 0.0}]
+        check {$total > 0 && $share >= 0.9} [format "region %s holds %.1f%% of the %.0f um2 of %s (at least 90%%)" \
+            $region [expr {100 * $share}] $total [join $units ", "]]
+    }
 }
 
 # pin sides

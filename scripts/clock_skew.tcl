@@ -38,14 +38,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![llength $entry]} {
         continue
     }
-    if {[regexp {^u_bank_(\d+)\.stage4_word} $cell -> bank]} {
+    if {[regexp {(?:^|\.)u_bank_(\d+)\.stage4_word} $cell -> bank]} {
         dict lappend groups "capture $bank" $entry
     } else {
         dict lappend groups flops $entry
     }
 }
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory || is_macro"] -filter "direction == input"] {
-    if {[sta::is_clock $pin] && [regexp {^u_bank_(\d+)\.u_sram/} [get_full_name $pin] -> bank]} {
+    if {[sta::is_clock $pin] && [regexp {(?:^|\.)u_bank_(\d+)\.u_sram/} [get_full_name $pin] -> bank]} {
         set entry [arrivals $pin]
         if {[llength $entry]} {
             dict lappend groups "sram $bank" $entry

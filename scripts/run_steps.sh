@@ -2,7 +2,7 @@
 # Runs make targets in order and prints one verdict line each and a total.
 # A target written as +NAME starts in the background and is waited for at the end.
 set -u
-log_dir=build/check
+log_dir=${CHECK_LOG_DIR:-build/check}
 mkdir -p "$log_dir"
 passed=0
 failed=0

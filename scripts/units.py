@@ -8,12 +8,14 @@ parser = argparse.ArgumentParser(description="name the unit of every cell of the
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--output", required=True)
+parser.add_argument("--split", action="store_true",
+                    help="give the write buffers of each channel parity and the output queues units of their own")
 args = parser.parse_args()
 
 # pins that carry no data of the unit: clocks, scan, asynchronous reset and the SRAMs' test port
 QUIET_PINS = re.compile(r"CLK|SCD|SCE|RESET_B|A_CLK|A_BIST_\w+(\[\d+\])?")
-UNIT_NAME = re.compile(r"(u_[a-z]+(?:_\d+)?)\.")
-HELD_NAME = re.compile(r"u_lane_\d+\.u_held\.")
+UNIT_NAME = re.compile(r"(?:u_core\.)?(?:lane_\d+\.)?(u_[a-z]+(?:_\d+)?)\.")
+HELD_NAME = re.compile(r"(?:u_core\.)?(?:lane_\d+\.)?u_lane_\d+\.u_held\.")
 SRAM_CELL = re.compile(r"RM_IHPSG13_\w+")
 
 netlist = nl.read(args.netlist, args.lef)
@@ -24,9 +26,19 @@ def registered(cell):
     return directions.get("CLK") == "INPUT" or directions.get("A_CLK") == "INPUT"
 
 
+BUFFER_NAME = re.compile(r"(?:u_core\.)?u_writer\.write_buffer\[(\d+)\]\.")
+QUEUE_NAME = re.compile(r"(?:u_core\.)?(?:lane_\d+\.)?u_lane_\d+\.u_output\.")
+
+
 def owner(name):
     match = UNIT_NAME.match(name)
-    return match.group(1) if match else None
+    if not match:
+        return None
+    if args.split and (buffer := BUFFER_NAME.match(name)):
+        return "u_writer_even" if int(buffer.group(1)) % 2 == 0 else "u_writer_odd"
+    if args.split and QUEUE_NAME.match(name):
+        return "u_output"
+    return match.group(1)
 
 
 # Registers, clock gates, SRAMs and some gates carry their unit in their names. Every other gate is
@@ -133,7 +145,7 @@ for name in gates:
     elif not behind or not ahead:
         unit = None
     elif "sram" in ahead:
-        unit = "u_writer" if behind == {"u_writer"} else "u_arbiter"
+        unit = "u_writer" if behind <= {"u_writer", "u_writer_even", "u_writer_odd"} else "u_arbiter"
     elif banks(behind) and "held" in ahead:
         unit = "u_crossbar"
     elif len(units_only(ahead)) == 1:

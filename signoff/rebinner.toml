@@ -1,4 +1,4 @@
-include = ["signoff/rebinner.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/rebinner.limits.toml", "signoff/power_sources_rebinner.toml"]
 design = "design.json"
 
 [files]

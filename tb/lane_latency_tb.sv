@@ -1,8 +1,12 @@
 `timescale 1ns/1ps
 
+`ifndef BENCH_LANES
+`define BENCH_LANES 2
+`endif
+
 module lane_latency_tb;
 
-  localparam int LANES = 2;
+  localparam int LANES = `BENCH_LANES;
   localparam int BANKS = 4 * LANES;
   localparam int GROUPS = 2 * LANES;
   localparam int RING = 16 * LANES;
@@ -40,7 +44,9 @@ module lane_latency_tb;
   wire m_axis_tvalid, m_axis_tlast;
   wire grant = grant_enable && request_valid && credit_available;
 
-  lane u_lane (
+  lane #(
+    .LANES(LANES)
+  ) u_lane (
     .clk(clk),
     .reset(reset),
     .scan_en(1'b0),

@@ -1,8 +1,17 @@
 `timescale 1ns/1ps
 
+// BENCH_LANES=3 builds the bench of the three-lane derivative rebinner3 on tests/cases_3_lanes
+`ifdef BENCH_LANES
+`define BENCH_TOP rebinner3
+`define BENCH_DERIVATIVE
+`else
+`define BENCH_LANES 2
+`define BENCH_TOP rebinner
+`endif
+
 module rebinner_tb;
 
-  localparam int LANES = 2;
+  localparam int LANES = `BENCH_LANES;
   localparam int GROUPS = 2 * LANES;
   localparam int INPUT_DEPTH = 98304;
   localparam int OUTPUT_DEPTH = 73728;
@@ -29,7 +38,7 @@ module rebinner_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  rebinner dut (
+  `BENCH_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -49,8 +58,7 @@ module rebinner_tb;
 
   // test vectors
   logic [131:0] beats [INPUT_DEPTH];
-  logic [83:0] expect0 [OUTPUT_DEPTH];
-  logic [83:0] expect1 [OUTPUT_DEPTH];
+  logic [83:0] expected [LANES*OUTPUT_DEPTH];
   logic [31:0] releases [LANES*OUTPUT_DEPTH/128];
   logic [31:0] counts [LANES+1];
   int input_count;
@@ -107,6 +115,9 @@ module rebinner_tb;
   int beat_in_view = 0;
   int data_stalls = 0;
   int midview_stalls = 0;
+  int band_held [MAX_BANDS];
+  int band_config_held [MAX_BANDS];
+  longint held_cycles [$];
   int ready_run [LANES];
   int ready_low_left [LANES];
   int drop_step [LANES];
@@ -127,10 +138,15 @@ module rebinner_tb;
   endfunction
 
   function automatic logic [83:0] expected_beat(int lane, int index);
-    case (lane)
-      0: return expect0[index];
-      default: return expect1[index];
-    endcase
+    return expected[lane * OUTPUT_DEPTH + index];
+  endfunction
+
+  function automatic string per_lane(int values [LANES]);
+    string text;
+    text = $sformatf("%0d", values[0]);
+    for (int l = 1; l < LANES; l++)
+      text = {text, l == LANES - 1 ? " and " : ", ", $sformatf("%0d", values[l])};
+    return text;
   endfunction
 
   function automatic string describe(logic [83:0] beat);
@@ -187,7 +203,7 @@ module rebinner_tb;
     int total [LANES];
     int shadow_fan, shadow_parallel, in_band, views;
     logic [131:0] beat;
-    dir = {"tests/cases/", name};
+    dir = {LANES == 2 ? "tests/cases/" : $sformatf("tests/cases_%0d_lanes/", LANES), name};
     case_name = name;
     for (int k = 0; k <= LANES; k++) counts[k] = '1;
     $readmemh({dir, "/counts.hex"}, counts);
@@ -200,8 +216,9 @@ module rebinner_tb;
       expected_count[l] = counts[l+1];
     end
     $readmemh({dir, "/input.hex"}, beats, 0, input_count - 1);
-    if (expected_count[0] > 0) $readmemh({dir, "/lane0.hex"}, expect0, 0, expected_count[0] - 1);
-    if (expected_count[1] > 0) $readmemh({dir, "/lane1.hex"}, expect1, 0, expected_count[1] - 1);
+    for (int l = 0; l < LANES; l++)
+      if (expected_count[l] > 0)
+        $readmemh({dir, $sformatf("/lane%0d.hex", l)}, expected, l * OUTPUT_DEPTH, l * OUTPUT_DEPTH + expected_count[l] - 1);
     views = 0;
     for (int l = 0; l < LANES; l++) views += expected_count[l] / 128;
     for (int k = 0; k < views; k++) releases[k] = 'x;
@@ -254,6 +271,11 @@ module rebinner_tb;
     next_beat = 0;
     beat_in_view = 0;
     offer_open = 1'b0;
+    for (int b = 0; b < MAX_BANDS; b++) begin
+      band_held[b] = 0;
+      band_config_held[b] = 0;
+    end
+    held_cycles.delete();
     for (int l = 0; l < LANES; l++) begin
       received[l] = 0;
       held_valid[l] = 1'b0;
@@ -356,6 +378,11 @@ module rebinner_tb;
                          cycle, s_axis_tready, m_axis_tvalid));
 
         // input
+        if (s_axis_tvalid && !s_axis_tready && next_beat < input_count) begin
+          band_held[beat_band[next_beat]]++;
+          if (s_axis_tuser) band_config_held[beat_band[next_beat]]++;
+          held_cycles.push_back(cycle);
+        end
         if (s_axis_tvalid && !s_axis_tready && !s_axis_tuser) begin
           if (stall_run == 0) stall_episodes++;
           stall_run++;
@@ -464,7 +491,7 @@ module rebinner_tb;
   endfunction
 
   task automatic report_workload();
-    int first, last, middle, first_data, earlier_band, later_band;
+    int first, last, middle, first_data, earlier_band, later_band, band_beats, span_held, hundredths;
     longint steady, span;
     if (bands < 3) fail("workload: three bands expected");
     for (int b = 1; b < bands; b++)
@@ -480,6 +507,9 @@ module rebinner_tb;
       $display("workload: band %0d, %0d cycles from view %0d to view %0d, %0d.%02d cycles per view",
                b, steady, first, last, steady / (last - first), (100 * steady / (last - first)) % 100);
     end
+    for (int b = 0; b < bands; b++)
+      $display("input: band %0d, %0d cycles with a beat held, %0d of them on configuration beats",
+               b, band_held[b], band_config_held[b]);
 
     // the last band change, lane by lane
     earlier_band = bands - 2;
@@ -505,7 +535,20 @@ module rebinner_tb;
     span = view_end(later_band, middle) - view_end(earlier_band, middle);
     $display("workload: %0d cycles from view %0d of band %0d to view %0d of band %0d, %0d data beats held",
              span, middle, earlier_band, middle, later_band, data_stalls);
-    $display("FIGURE cycles_per_view %0d", (span + band_parallel[0] / 2) / band_parallel[0]);
+    span_held = 0;
+    foreach (held_cycles[k])
+      if (held_cycles[k] > view_end(earlier_band, middle) && held_cycles[k] <= view_end(later_band, middle)) span_held++;
+    band_beats = 0;
+    for (int k = 0; k < input_count; k++)
+      if (beat_band[k] == later_band) band_beats++;
+    hundredths = int'((100 * longint'(band_beats) + band_parallel[0] / 2) / band_parallel[0]);
+    $display("workload: %0d cycles with an input beat held in that span; band %0d is %0d input beats, %0d.%02d cycles per parallel view at one beat a cycle",
+             span_held, later_band, band_beats, hundredths / 100, hundredths % 100);
+
+    // the derivative's goal is the input's own rate, where a figure rounded to a whole cycle would hide a miss
+    hundredths = int'((100 * span + band_parallel[0] / 2) / band_parallel[0]);
+    if (LANES == 2) $display("FIGURE cycles_per_view %0d", (span + band_parallel[0] / 2) / band_parallel[0]);
+    else $display("FIGURE cycles_per_view %0d.%02d", hundredths / 100, hundredths % 100);
     $display("FIGURE steady_start_ns %0d", longint'(real'(view_end(earlier_band, middle)) * period_ns));
     $display("FIGURE steady_end_ns %0d", longint'(real'(view_end(later_band, middle)) * period_ns));
   endtask
@@ -598,6 +641,87 @@ module rebinner_tb;
     if (windows < 3) defer_fail($sformatf("full rate: only %0d passes streamed on every lane", windows));
   endtask
 
+`ifdef BENCH_PROBES
+  // Probes inside the design for the rate study. Only make sim-probes sets BENCH_PROBES, because the
+  // sign-off bench must not reach inside the design.
+`ifdef BENCH_DERIVATIVE
+`define PROBE_CORE dut.u_core
+`else
+`define PROBE_CORE dut
+`endif
+  localparam int WRITE_DEPTH = 46;
+  localparam int BANKS = 4 * LANES;
+
+  int probe_band = 0;
+  bit probe_started = 1'b0;
+  bit probe_priority = 1'b0;
+  bit probe_ready = 1'b0;
+  int probe_peak [MAX_BANDS][4];
+  int probe_rises [MAX_BANDS];
+  int probe_refusals [MAX_BANDS][LANES];
+  int probe_causes [MAX_BANDS][3];
+  longint probe_start [MAX_BANDS];
+  longint probe_ready_cycle [MAX_BANDS];
+  longint probe_switch [MAX_BANDS];
+
+  always @(posedge clk) begin
+    int fill;
+    if (reset_seen && !low_last && !low_before && rst_n === 1'b1) begin
+
+      // band intervals start at band_start, and cycles before the first one count to band 0
+      if (`PROBE_CORE.u_geometry.band_start === 1'b1) begin
+        if (probe_started) probe_band++;
+        probe_started = 1'b1;
+        probe_start[probe_band] = cycle;
+      end
+
+      // every lane finished and the generator idle with the next band pending, then the switch
+      if (!probe_ready && `PROBE_CORE.u_writer.switch_pending === 1'b1 && (&`PROBE_CORE.finished) === 1'b1
+          && `PROBE_CORE.generator_idle === 1'b1) begin
+        probe_ready = 1'b1;
+        probe_ready_cycle[probe_band] = cycle;
+      end
+      if (`PROBE_CORE.u_geometry.band_switch === 1'b1) probe_switch[probe_band] = cycle;
+      if (`PROBE_CORE.u_geometry.band_start === 1'b1) probe_ready = 1'b0;
+
+      // write buffer fill and high-water priority
+      for (int buffer = 0; buffer < 4; buffer++) begin
+        fill = $countones(`PROBE_CORE.u_writer.buffer_valid[buffer*WRITE_DEPTH +: WRITE_DEPTH]);
+        if (fill > probe_peak[probe_band][buffer]) probe_peak[probe_band][buffer] = fill;
+      end
+      if (`PROBE_CORE.u_writer.write_priority === 1'b1 && !probe_priority) probe_rises[probe_band]++;
+      probe_priority = `PROBE_CORE.u_writer.write_priority === 1'b1;
+
+      // grant refusals by cause: no credit, a bank that the writer takes in priority, another lane
+      for (int l = 0; l < LANES; l++)
+        if (`PROBE_CORE.request_valid[l] === 1'b1 && `PROBE_CORE.grant[l] !== 1'b1) begin
+          probe_refusals[probe_band][l]++;
+          if (`PROBE_CORE.credit_available[l] !== 1'b1)
+            probe_causes[probe_band][2]++;
+          else if ((`PROBE_CORE.request[BANKS*l +: BANKS] & `PROBE_CORE.u_arbiter.writer_first) != '0)
+            probe_causes[probe_band][1]++;
+          else
+            probe_causes[probe_band][0]++;
+        end
+    end
+  end
+
+  task automatic report_probes();
+    int total;
+    for (int b = 0; b <= probe_band; b++) begin
+      total = 0;
+      for (int l = 0; l < LANES; l++) total += probe_refusals[b][l];
+      $display("probe: band %0d from cycle %0d, write buffer peaks %0d %0d %0d %0d, high mark reached %0d times",
+               b, probe_start[b], probe_peak[b][0], probe_peak[b][1], probe_peak[b][2], probe_peak[b][3], probe_rises[b]);
+      $display("probe: band %0d, %0d grant refusals (lanes %s), by cause: lane %0d, writer %0d, credit %0d",
+               b, total, per_lane(probe_refusals[b]), probe_causes[b][0], probe_causes[b][1], probe_causes[b][2]);
+      if (b < probe_band)
+        $display("probe: band %0d to %0d, lanes finished in cycle %0d, switch in cycle %0d, band_start in cycle %0d, %0d cycles",
+                 b, b + 1, probe_ready_cycle[b], probe_switch[b], probe_start[b+1], probe_start[b+1] - probe_ready_cycle[b]);
+    end
+  endtask
+`endif
+
   // runs
   function automatic bit lanes_done();
     for (int l = 0; l < LANES; l++)
@@ -670,6 +794,10 @@ module rebinner_tb;
         ready_mode[0] = 2;
         ready_mode[1] = 1;
         ready_percent[1] = 60;
+        for (int l = 2; l < LANES; l++) begin
+          ready_mode[l] = 1;
+          ready_percent[l] = 80;
+        end
       end
       "high_water": expect_high_water = 1'b1;
       "two_bands": begin
@@ -719,7 +847,7 @@ module rebinner_tb;
     end
     if (check_cadence) check_full_rate();
     if (test == "tready_drop") begin
-      $display("tready_drop: TREADY dropped %0d and %0d times after runs of transfers", drop_step[0], drop_step[1]);
+      $display("tready_drop: TREADY dropped %s times after runs of transfers", per_lane(drop_step));
       for (int l = 0; l < LANES; l++)
         if (drop_step[l] < 20) defer_fail("tready_drop: too few drops with the lanes streaming");
     end
@@ -730,10 +858,12 @@ module rebinner_tb;
       if (midview_stalls == 0)
         defer_fail("the write buffer never reached its high-water mark (no data beat held in the middle of a view)");
     end
-    $display("%s: %0d input beats, %0d and %0d output beats, %0d cycles",
-             test, input_count, received[0], received[1], cycle);
+    $display("%s: %0d input beats, %s output beats, %0d cycles", test, input_count, per_lane(received), cycle);
     $display("input: %0d cycles with a data beat held (%0d times, longest %0d cycles), %0d of them in the middle of a view, %0d in the first two views of a later band",
              data_stalls, stall_episodes, longest_stall, midview_stalls, band_change_stalls);
+`ifdef BENCH_PROBES
+    report_probes();
+`endif
     if (deferred_reason != "") fail(deferred_reason);
     if (!failed) $display("BENCH PASS");
     $finish;

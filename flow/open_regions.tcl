@@ -1,0 +1,9 @@
+# regions only guide the global placement
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+puts "unit regions removed after global placement"
