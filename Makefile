@@ -19,12 +19,14 @@ SIGNOFF_CONFIG = signoff/$(MACRO).toml
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test check ci model bench mutants formal formal-selftest early slack-gate route-gate power-sources signoff clean
+.PHONY: all test check check-macro ci model bench mutants formal formal-selftest early slack-gate route-gate power-sources signoff \
+        signoff-macro clean
 
-# continuous integration: the bench with coverage and mutants beside the flow, the placed layout's checks,
-# then routing and equivalence of the routed netlist
-CHECK_STEPS = +mutants sim-latency cases-check formal place early check-floorplan slack-gate checks-selftest \
-              route-gate equiv-route
+# continuous integration, for each macro: the bench with coverage and mutants beside the flow, the placed
+# layout's checks, then routing and equivalence of the routed netlist; once, the vectors, the proofs and
+# the equivalence of rebinner's netlist with release 1.0's
+CHECK_STEPS = +mutants sim-latency place early check-floorplan slack-gate route-gate equiv-route
+CHECK_ONCE = cases-check formal checks-selftest equiv-release
 
 all: place
 
@@ -67,7 +69,7 @@ early: $(EXPORT_DIR)/placed.def
 
 # negative placed slack must be listed in signoff/pending
 slack-gate: stage-slack
-	python3 scripts/slack_gate.py --report $(EXPORT_DIR)/placed_slack.txt --pending signoff/pending --key placed_setup_slack
+	python3 scripts/slack_gate.py --report $(EXPORT_DIR)/placed_slack.txt --pending signoff/pending --key placed_setup_slack_$(MACRO)
 
 # router DRC violations and negative routed slack must be listed in signoff/pending
 route-gate: layout final-timing
@@ -82,13 +84,22 @@ power-sources: layout
 # own checks of the routed netlist, layout and drop analysis
 SIGNOFF_STEPS = check-scan-flush check-reset check-flop-loads check-copies check-current-density check-top-metal2 \
                 check-floorplan routed-stage-slack clock-skew sram-timing route-gate
-signoff: layout views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
-	CHECK_NETLIST=$(EXPORT_DIR)/routed.v bash scripts/run_steps.sh $(SIGNOFF_STEPS) || status=1; \
+signoff:
+	status=0; for macro in $(MACROS); do $(MAKE) --no-print-directory signoff-macro MACRO=$$macro || status=1; done; \
+	exit $$status
+
+signoff-macro: layout views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MACRO); status=$$?; \
+	CHECK_NETLIST=$(EXPORT_DIR)/routed.v CHECK_LOG_DIR=$(BUILD)/check bash scripts/run_steps.sh $(SIGNOFF_STEPS) || status=1; \
 	exit $$status
 
 check:
-	bash scripts/run_steps.sh $(CHECK_STEPS)
+	status=0; bash scripts/run_steps.sh $(CHECK_ONCE) || status=1; \
+	for macro in $(MACROS); do $(MAKE) --no-print-directory check-macro MACRO=$$macro || status=1; done; \
+	exit $$status
+
+check-macro:
+	CHECK_LOG_DIR=$(BUILD)/check bash scripts/run_steps.sh $(CHECK_STEPS)
 
 test: check
 

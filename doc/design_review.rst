@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits and mode changes, and the timing and area budgets.
-A second reading of the plan against the requirements added cases 13 to 16.
+A second reading of the plan against the requirements added cases 13 to 16,
+and a review of the three-lane derivative ``rebinner3`` against the plan, the
+requirements and the released two-lane block added cases 17 to 21.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow.
@@ -151,3 +153,61 @@ and the test or run that covers it. Run names are those of the testbench
        written into free slots while the lanes finish. Configuration beats
        after the next band's first data beat wait until the switch.
      - ``band_rate`` run, ``FIGURE band_cycles_per_view``
+   * - 17
+     - The four write buffers are about 1.1 mm2 of flops and multiplexers, 44%
+       of the three-lane cell area, and the plan's west and east strips of
+       170 um hold 0.37 mm2 each. With nothing to guide it the placer spread
+       the writer over the north half of ``rebinner``, and a literal reading
+       of "lanes in the east" stretches the even banks' reads to about 3.3 mm.
+     - serious
+     - Each parity's write buffers are held during global placement in a
+       region around the SRAM column that they feed, sized from their
+       synthesized area, the even ones by the input. The lanes, generator,
+       arbiter and crossbar take the centre band. The boxes are figures in the
+       specification.
+     - floorplan check (each region at least 90% of its units' area); unit
+       picture of ``rebinner3``; placed stage 5 slack and crossbar nets
+       against ``rebinner`` (run record ``floorplan_3_lanes``)
+   * - 18
+     - The RTL had only been simulated with two lanes. With two lanes the band
+       switch took 19 cycles where the cycle model allows 4, the bands after
+       a band change ran at 77.50 cycles per view against the model's 75.50
+       with 4 to 11% more grant refusals, and at three lanes the rate equals
+       the input's, so a figure rounded to a whole cycle could hide a miss.
+     - serious
+     - Both benches take the lane count and every run passes at three lanes.
+       The workload reports each band's write buffer peaks, held input beats
+       and grant refusals beside the model's, the three-lane figure is
+       printed to two decimals, and the two-lane switch time and refusals are
+       explained.
+     - all bench runs with ``BENCH_LANES=3``; ``make sim-probes``; run record
+       ``sustained_rate_3_lanes``
+   * - 19
+     - The die of 6.80 mm2 is 62% of the netlist before the scan flops are
+       swapped in. Counted after the swap, placement starts at about 67%, and
+       62% would need 7.33 mm2, over the limit. ``rebinner``'s documents said
+       62% where the swapped netlist filled about 68%.
+     - serious
+     - 62% is counted on the synthesized netlist that the floorplan reads, for
+       both macros, and the specification gives the figure with the scan
+       flops beside it (68.5% and 67.4%).
+     - the specification's outline of ``rebinner3``; floorplan check
+   * - 20
+     - With ``cells`` at 280,000 the size check passes up to 420,000 cells,
+       while the sign-off fits about 150,000 synthesized cells in one level. A
+       shared RTL change could cross that unseen.
+     - moderate
+     - The ceiling stays at twice the estimate. Every RTL change reports its
+       synthesized count at both lane counts, and a count over 150,000 is
+       written down with its cause.
+     - run record of each RTL change (none was needed: ``rebinner3`` uses the
+       RTL of release 1.0, 134,728 cells at three lanes, 108,717 at two)
+   * - 21
+     - A shared RTL change for the derivative changes ``rebinner``'s netlist
+       and, through the rebuilt views, its abstract and models, so release 1.0
+       would no longer be what main rebuilds.
+     - moderate
+     - Derivative changes are confined to ``LANES = 3``, and the two-lane
+       netlist is proved equal to release 1.0's.
+     - ``make equiv-release``; ``rebinner``'s sign-off from the same clean
+       checkout

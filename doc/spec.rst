@@ -11,19 +11,21 @@ reads the four surrounding words from the ring and interpolates them
 bilinearly for all four rows. Every lane drives its own 64-bit AXI4-Stream
 output.
 
-The block is hardened as one flat IHP SG13G2 macro named ``rebinner`` with a
-single clock ``clk`` (SDC clock ``core_clk``) at 125 MHz. Ports and registers
-are listed in the interface specification.
+The block is hardened as flat IHP SG13G2 macros with a single clock ``clk``
+(SDC clock ``core_clk``) at 125 MHz: ``rebinner`` with two lanes, and the
+derivative ``rebinner3`` with three, which is described in its own section
+below. Ports and registers are listed in the interface specification.
 
 Sizing
 ------
 
 ``LANES`` is the only parameter of the top module. It is 2 or 3, and every
-other size follows from it. This design is built with ``LANES = 2``, the
+other size follows from it. ``rebinner`` is built with ``LANES = 2``, the
 count that comes nearest the planned 105,000 standard cells (3 lanes gave
 138,670 cells at the first synthesis, 2 lanes 109,786). With 2 lanes the
 block has eight SRAMs and its throughput goal is one parallel view per 96
-cycles.
+cycles. ``rebinner3`` sets ``LANES = 3``, with twelve SRAMs and a goal of one
+parallel view per 64 cycles, the input's rate.
 
 .. list-table::
    :header-rows: 1
@@ -700,6 +702,150 @@ and the geometry registers lie mostly south of the SRAM columns, lane 1 mostly i
 middle and lane 0 mostly to the east. The arbiter and the crossbar sit in the
 centre band beside the southern SRAM pairs. The channels between facing SRAMs
 hold the capture registers and tie cells of both SRAMs and some writer gates.
+
+Derivative rebinner3
+--------------------
+
+``rebinner3`` is the same RTL with three lanes. Its top module
+(``rtl/rebinner3.v``) has the ports of ``rebinner`` at ``LANES = 3``, three
+output streams among them, and holds one instance ``u_core`` of ``rebinner``
+with that parameter, so the two macros can stand in one chip library. Every
+name of the interface specification holds, with ``u_core.`` in front of the
+register names, and the units of the third lane (``u_lane_2`` and banks 8 to
+11) one level further down in ``u_core.lane_2``. The clock, modes, port
+budgets, layers and drop limit are those of ``rebinner``.
+
+Outline
+~~~~~~~
+
+The outline was fixed from the synthesis of commit 1884ab4, which is the RTL
+of release 1.0 with the new top: 134,728 cells (24,491 registers), with
+2,210,745 um2 of standard cells and 1,801,229 um2 in twelve SRAMs, 4,011,974
+um2 in all. At 62% starting utilization the core needs 6,470,925 um2. The core
+is placed on the row and site grid, with its lower left corner at the first
+row and site 25 um or more inside the die, and is 567 rows of 3.78 um by 6,296
+sites of 0.48 um. The die adds 25 um all round and is 1.4:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - 0, 0
+     - 3072.60, 2194.72
+     - 3072.60 x 2194.72 (6,743,501 um2, within 7,000,000)
+   * - core
+     - 25.44, 26.46
+     - 3047.52, 2169.72
+     - 3022.08 x 2143.26 (6,477,122 um2)
+
+Starting utilization is counted, for both macros, on the synthesized netlist
+that the floorplan reads, before the scan flops are swapped in. With the scan
+flops counted at their own size it is higher:
+
+.. list-table:: Utilization as placement starts, from the floorplan check
+   :header-rows: 1
+
+   * - macro
+     - synthesized netlist
+     - with the scan flops
+   * - ``rebinner``
+     - 62.0%
+     - 68.5%
+   * - ``rebinner3``
+     - 62.0%
+     - 67.4%
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs stand in two columns of six, even banks west and odd banks east,
+in three facing pairs each, as in ``rebinner`` (view groups 0 to 5 from north
+to south, channels of 170 um, pairs 10 um apart). The columns are centred
+vertically and leave 232.6 um of core above and below them. The west column
+starts 230 um inside the core and the east column ends 410 um inside it.
+
+The write buffers are 44% of the cell area, so each parity's buffers stand
+around the column that they feed: a strip beside it and the bands above and
+below it. Their regions are sized from the units' synthesized areas, at about
+60% of the box. A cell takes the unit that ``scripts/units.py --split`` gives
+it on the synthesized netlist: registers and clock gates by name, gates by
+the registers that they feed and the registers that feed them.
+
+.. list-table:: Regions of rebinner3 (um)
+   :header-rows: 1
+
+   * - region
+     - units
+     - synthesized area (um2)
+     - boxes (x0, y0, x1, y1)
+     - box area (um2)
+   * - west
+     - even write buffers, input stream
+     - 508,426
+     - 50.40, 26.46, 245.84, 2169.72; 245.84, 1947.11, 1050.32, 2169.72;
+       245.84, 26.46, 1050.32, 249.07
+     - 777,049
+   * - east
+     - odd write buffers
+     - 487,380
+     - 2647.28, 26.46, 2867.52, 2169.72; 1842.80, 1947.11, 2647.28, 2169.72;
+       1842.80, 26.46, 2647.28, 249.07
+     - 830,202
+
+The rest of the core holds no region. The centre band (x 1050.32 to 1842.80)
+takes the lanes (207,000 um2 each without their output queues), the geometry
+registers (158,909), the writer's control (69,176), the crossbar (50,540),
+the offset generator (20,802) and the arbiter (7,800). The east band
+(x 2867.52 to 3047.52) and the bands of 25 um along the west and east core
+edges are left for the output queues and the port buffers. The capture
+registers stand in the channels beside their SRAM pins, as in ``rebinner``,
+and take ``sg13g2_sdfrbpq_2`` (``CAPTURE_REGISTER_CELL``), because they drive
+the crossbar's longer wires.
+
+The placer keeps the cells of a region inside its boxes and every other cell
+out of them, so the regions hold only the two global placements and are taken
+away after them. Repair, the clock tree and the register copies then place
+freely. The floorplan check requires that each region holds at least 90% of
+its units' cell area on the placed layout. The output queues were first given
+a region in the east strip, by their pins. That region took stage 7's last
+multiply with them and cost stage 7 2 ns at placement, so the queues place
+freely (run record ``floorplan_3_lanes``).
+
+Clocking
+~~~~~~~~
+
+The clock plan of ``rebinner`` holds with twelve bank branches
+(``bank_clock_0`` to ``bank_clock_11``), the same 0.5 ns lead of the capture
+registers and the same tree spread of 0.6 ns, and ``scripts/clock_skew.tcl``
+checks every bank against it.
+
+.. list-table:: Routed clock arrivals of rebinner3 at the slow corner, ns
+   :header-rows: 1
+
+   * - sinks
+     - figure
+   * - flops, mean arrival and spread
+     - 3.113, 0.463
+   * - capture registers, lead over the flops' mean, twelve banks
+     - 0.436 to 0.633
+   * - SRAM clocks, lead over the flops' mean, twelve banks
+     - 1.090 to 1.283
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The ``workload`` run measures ``rebinner3`` as it measures ``rebinner`` and
+prints the figure to two decimals. Inside each band it delivers one parallel
+view per 64.00 cycles and holds no input beat. Across the band change the
+span holds the 23,040 data beats of 360 fan views and the 39 beats of the
+next band's configuration packet, which the input sends in the same stream,
+so the figure is 23,079 / 360 = 64.11 cycles per view, as in the cycle model.
+The goal of at most 64 is therefore missed by the configuration packet alone
+and is listed as pending.
 
 Verification
 ------------

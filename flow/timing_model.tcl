@@ -17,4 +17,18 @@ report_wns -digits 3
 report_worst_slack -min -digits 3
 report_clock_latency -digits 3
 
-write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name rebinner $::env(VIEW_LIBERTY)
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $::env(VIEW_CELL) $::env(VIEW_LIBERTY)
+
+# The model gives the outline's area, as the abstract does, not the sum of the cells inside it.
+set die [[ord::get_db_block] getDieArea]
+set area [format %.3f [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]]
+set stream [open $::env(VIEW_LIBERTY)]
+set text [read $stream]
+close $stream
+if {[regsub -all {(\n\s*area\s*:\s*)[0-9.eE+-]+;} $text "\\1$area;" text] != 1} {
+    error "timing model: expected one area in $::env(VIEW_LIBERTY)"
+}
+set stream [open $::env(VIEW_LIBERTY) w]
+puts -nonewline $stream $text
+close $stream
+puts "timing model: area $area um2, the outline's"

@@ -45,10 +45,10 @@ $(VIEW_DIR)/$(MACRO)_%.lib: $(VIEW_WORK)/model.sdc $(PARASITICS)/slow.spef $(LAY
                             $(FLOW_VARIABLES) flow/timing_model.tcl
 	mkdir -p $(@D)
 	FLOW_VARIABLES=$(FLOW_VARIABLES) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=$(call corner_role,$*) \
-		VIEW_SDC=$< VIEW_SPEF=$(PARASITICS)/$(call corner_role,$*).spef VIEW_LIBRARY=$(MACRO)_$* \
+		VIEW_SDC=$< VIEW_SPEF=$(PARASITICS)/$(call corner_role,$*).spef VIEW_LIBRARY=$(MACRO)_$* VIEW_CELL=$(MACRO) \
 		VIEW_LIBERTY=$(VIEW_WORK)/$(MACRO)_$*.lib $(PNR_RUN) flow/timing_model.tcl > $(VIEW_WORK)/model_$*.log 2>&1 \
 		|| { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }
-	grep -E '^(wns|worst slack)' $(VIEW_WORK)/model_$*.log
+	grep -E '^(wns|worst slack|timing model)' $(VIEW_WORK)/model_$*.log
 	{ echo '/* $(VIEW_HEADER) */'; sed '/^\/\* generated-by/d' $(VIEW_WORK)/$(MACRO)_$*.lib; } > $@
 
 # parasitics and the constraints of each mode
@@ -76,7 +76,7 @@ views-readback: views $(FLOW_VARIABLES)
 		for reader in router timing; do \
 			if [ $$reader = router ]; then run="$(PNR_RUN)"; else run="$(TIMING_RUN)"; fi; \
 			if [ $$view = model ]; then sdc=$(VIEW_WORK)/model.sdc; else sdc=$(VIEW_DIR)/$(MACRO)_func.sdc; fi; \
-			FLOW_VARIABLES=$(FLOW_VARIABLES) VIEW_CORNER=$$role VIEW_LEF=$(VIEW_DIR)/$(MACRO).lef \
+			FLOW_VARIABLES=$(FLOW_VARIABLES) VIEW_CORNER=$$role VIEW_CELL=$(MACRO) VIEW_LEF=$(VIEW_DIR)/$(MACRO).lef \
 				VIEW_LIBERTY=$(VIEW_DIR)/$(MACRO)_$$corner.lib VIEW_NETLIST=$(VIEW_DIR)/$(MACRO).v \
 				VIEW_SPEF=$(VIEW_DIR)/$(MACRO)_$$role.spef VIEW_SDC=$$sdc \
 				$$run scripts/read_$$view.tcl > $(VIEW_WORK)/read_$${view}_$${reader}_$$role.txt 2>&1; \

@@ -15,3 +15,9 @@ route-9cd3826,9cd3826,2,detailed routing,0.579,0.000,0.072,7,0,2442240,crossbar_
 signoff-9cd3826,9cd3826,2,sign-off,0.579,0.000,0.072,7,0,2442240,correlation.rst
 eco-trial,5575e58,2,eco on the routed layout,,,,,0,,crossbar_setup.rst
 release_1_0,bdd73d3,2,sign-off (make signoff and --release),0.579,0.000,0.072,7,0,2442240,release_1_0.rst
+place-r3-free,uncommitted,3,placement,-0.422,,,,,,floorplan_3_lanes.rst
+place-r3-fenced,uncommitted,3,placement,-2.398,,,,,,floorplan_3_lanes.rst
+place-r3-buffers,ae335c3,3,placement,-0.334,,,,,,floorplan_3_lanes.rst
+route-r3-a,uncommitted,3,detailed routing,0.193,0.000,0.016,,0,,floorplan_3_lanes.rst
+route-r3-b,ae335c3,3,detailed routing,-0.218,,0.021,,0,,floorplan_3_lanes.rst
+route-r3-c,uncommitted,3,detailed routing,0.206,0.000,0.020,67,0,,floorplan_3_lanes.rst

@@ -153,7 +153,9 @@ if args.gds:
     else:
         box = layout.top_cell().dbbox()
         print(f"layout: {top} spans ({box.left:g}, {box.bottom:g}) to ({box.right:g}, {box.top:g}) um")
-        if box.left < 0 or box.bottom < 0 or box.right > width or box.top > height:
+        # half a database unit of slack for the conversion to microns
+        slack = layout.dbu / 2
+        if box.left < -slack or box.bottom < -slack or box.right > width + slack or box.top > height + slack:
             faults.append(f"the layout reaches beyond the abstract's {width:g} x {height:g} um")
 
 

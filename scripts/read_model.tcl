@@ -5,7 +5,7 @@ set corner $::env(VIEW_CORNER)
 if {[llength [info commands read_lef]]} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(VIEW_LEF)
-    set master [[ord::get_db] findMaster rebinner]
+    set master [[ord::get_db] findMaster $::env(VIEW_CELL)]
     set units [[ord::get_db] getDbuPerMicron]
     set layers {}
     foreach term [$master getMTerms] {
@@ -30,7 +30,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 read_liberty $::env(VIEW_LIBERTY)
-set cell [get_lib_cells */rebinner]
+set cell [get_lib_cells */$::env(VIEW_CELL)]
 puts "model [get_full_name $cell]: [llength [get_lib_pins -of_objects $cell]] pins and buses"
 set stream [open $::env(VIEW_NETLIST)]
 set header ""
@@ -38,12 +38,12 @@ while {[gets $stream line] >= 0 && ![regexp {^\s*wire\s} $line]} {
     append header $line\n
 }
 close $stream
-regexp {module\s+rebinner\s*\(([^)]*)\)} $header -> names
+regexp "module\\s+$::env(VIEW_CELL)\\s*\\((\[^)\]*)\\)" $header -> names
 set connections [join [lmap name [split $names ,] {format ".%s(%s)" [string trim $name] [string trim $name]}] ", "]
 close [file tempfile top .v]
 set stream [open $top w]
-puts $stream [regsub {module\s+rebinner\s*\(} $header "module views_top ("]
-puts $stream "rebinner u_block ($connections);\nendmodule"
+puts $stream [regsub "module\\s+$::env(VIEW_CELL)\\s*\\(" $header "module views_top ("]
+puts $stream "$::env(VIEW_CELL) u_block ($connections);\nendmodule"
 close $stream
 read_verilog $top
 file delete $top

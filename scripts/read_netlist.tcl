@@ -13,7 +13,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 read_verilog $::env(VIEW_NETLIST)
-link_design rebinner
+link_design $::env(VIEW_CELL)
 read_spef $::env(VIEW_SPEF)
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built 1

@@ -26,3 +26,12 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 # The extra rules are left out, as at a release of a block over 10,000 cells.
 [decks]
 extra_rules = false
+
+# released views, held to the ones that make views builds from this layout
+[[rebuilt]]
+committed = "views/rebinner3.lef"
+built = "build/rebinner3/views/rebinner3.lef"
+
+[[rebuilt]]
+committed = "views/rebinner3_*.lib"
+built = "build/rebinner3/views/rebinner3_*.lib"
