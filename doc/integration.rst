@@ -1,16 +1,30 @@
 Integration notes
 =================
 
-The rebinner is delivered as one hard macro, ``rebinner``, for the IHP SG13G2
-process. This note gives what the chip needs to place, power, clock, reset,
-test and time it. Ports and their protocol are in the interface
-specification. Every figure below comes from the layout of run
-``release_1_0`` and its sign-off.
+The rebinner is delivered as two hard macros for the IHP SG13G2 process.
+``rebinner`` has two lanes and eight SRAMs. ``rebinner3`` is its derivative
+with three lanes and twelve SRAMs: the same RTL with ``LANES = 3`` under a top
+module of its own, whose single instance ``u_core`` holds the whole design.
+The two have different cell names, so both can stand in one chip library.
+This note gives what the chip needs to place, power, clock, reset, test and
+time them. Ports and their protocol are in the interface specification.
+
+The figures of ``rebinner`` come from release 1.0, that is the layout of
+commit bdd73d3 and its sign-off run ``release_1_0``, which ended SIGNOFF
+PASS. The figures of ``rebinner3`` come from its routed layout ``route-r3-c``
+and the sign-off run ``signoff-r3c`` of that layout. ``rebinner3`` is not
+signed off. ``signoff-r3c`` passed every check of the layout, timing, power
+and drop, and ended SIGNOFF FAIL on two items: the sustained rate of 64.11
+cycles per parallel view across a band change, where the goal is at most 64,
+and the run's record, because it was not run as a recorded sign-off.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``.
+``make views`` writes the hand-off views of ``rebinner`` into
+``build/views/``, and ``make views MACRO=rebinner3`` those of ``rebinner3``
+into ``build/rebinner3/views/``. Each file takes the macro's name (``MACRO``
+below).
 
 .. list-table::
    :header-rows: 1
@@ -18,19 +32,32 @@ Views
    * - view
      - file
    * - layout
-     - ``rebinner.gds``
+     - ``MACRO.gds``
    * - abstract
-     - ``rebinner.lef``
+     - ``MACRO.lef``
    * - timing, slow corner (1.08 V, 125 C)
-     - ``rebinner_slow_1p08V_125C.lib``
+     - ``MACRO_slow_1p08V_125C.lib``
    * - timing, fast corner (1.32 V, -40 C)
-     - ``rebinner_fast_1p32V_m40C.lib``
+     - ``MACRO_fast_1p32V_m40C.lib``
    * - netlist
-     - ``rebinner.v``
+     - ``MACRO.v``
    * - parasitics, slow and fast
-     - ``rebinner_slow.spef``, ``rebinner_fast.spef``
+     - ``MACRO_slow.spef``, ``MACRO_fast.spef``
    * - constraints by mode
-     - ``rebinner_func.sdc``, ``rebinner_shift.sdc``
+     - ``MACRO_func.sdc``, ``MACRO_shift.sdc``
+
+The abstracts and timing views of both macros are also committed under
+``views/``, and the sign-off holds them equal to the ones that ``make views``
+rebuilds. ``release_1_0`` found ``rebinner``'s release 1.0 views equal.
+``signoff-r3c`` did not compare ``rebinner3``'s, because its configuration
+listed no view for that check at the time.
+
+Release 1.1 reissues the timing views of ``rebinner``. Their ``area``
+attribute now gives the outline's area, 5,187,166.624 um2, where release 1.0
+gave 4,782,528 um2, and nothing else in them has changed. They are rebuilt by
+``make views`` from the release layout, and no sign-off run has compared them
+yet. The timing views of ``rebinner3`` give its outline's area,
+6,743,496.672 um2, from the start.
 
 The layout holds the standard cells' and the SRAMs' layouts as well. Each
 timing view is written in a session that loads only its own corner, so the
@@ -42,20 +69,21 @@ netlist holds every cell with a signal pin, the antenna diodes among them.
 The parasitics are extracted from the same layout with the sign-off's
 extractor and rules. ``make views`` fails where a port of the netlist is
 missing from the abstract or a timing view, where the abstract has a shape on
-TopMetal2, or where the slow view leaves a port outside its budget.
+TopMetal2, or where the slow view leaves a port outside its budget. For
+``rebinner3`` it passed, with every one of its 425 ports present and within
+its budget.
 
 The views leave out the following, which the chip supplies or checks itself:
 
 - Scan shift. The timing views model the functional mode, in which
   ``scan_en`` is held low and has no arc. Shift is timed on the netlist with
-  its parasitics and ``rebinner_shift.sdc``.
+  its parasitics and the shift constraints.
 - A typical corner. The sign-off also timed 1.20 V, 25 C, but no view is
   written for it.
 - On-chip variation. The views hold no derate, so the chip's own derates
   apply to their arcs.
 - Power. The timing views carry no power data. The figures are given under
-  Power below. Their ``area`` attribute (4,782,528 um2) is not the outline's
-  area, which the abstract gives.
+  Power below.
 - Separate RC corners. The kit's extraction rules are nominal only, so the
   slow and fast parasitics scale every capacitance by 1.12 and 0.88.
 - The chip's surroundings. Its TopMetal2 wires over the macro and any metal
@@ -64,43 +92,48 @@ The views leave out the following, which the chip supplies or checks itself:
 The mode constraints of the views are written from a timing session on the
 routed layout, so each port delay names the register whose clock arrival
 lies nearest the mean (``-reference_pin``), and they read without the
-project's own environment. They hold the macro's internal pin names and serve
-flat timing with the netlist and its parasitics. With the timing views, the
-chip's own constraints apply at the macro's pins.
+project's own environment. They hold the macro's internal pin names (under
+``u_core.`` in ``rebinner3``) and serve flat timing with the netlist and its
+parasitics. With the timing views, the chip's own constraints apply at the
+macro's pins.
 
 Placement
 ---------
 
-.. list-table:: Abstract, run ``release_1_0``
+.. list-table:: Abstracts
    :header-rows: 1
 
    * - item
-     - value
+     - ``rebinner``, ``release_1_0``
+     - ``rebinner3``, ``route-r3-c``
    * - outline
-     - 2694.80 x 1924.88 um (5.187 mm2), ``CLASS BLOCK``
-   * - origin
-     - lower left corner of the outline (``ORIGIN 0 0``, ``FOREIGN rebinner
-       0 0``). The layout's top cell ``rebinner`` spans exactly the outline.
-   * - signal pins
-     - 339, on Metal3 at the west and east edges
-   * - supply pins
-     - ``VDD`` and ``VSS`` on TopMetal1
-   * - obstructions
-     - Metal1 to Metal5 and TopMetal1 over the whole outline
-   * - left to the chip
-     - TopMetal2 over the whole outline
+     - 2694.80 x 1924.88 um (5.187 mm2)
+     - 3072.60 x 2194.72 um (6.743 mm2)
+   * - signal pins, on Metal3
+     - 339
+     - 425
+   * - supply pin shapes on TopMetal1, ``VDD`` and ``VSS`` each
+     - 37
+     - 42
+
+Both abstracts are ``CLASS BLOCK`` with ``ORIGIN 0 0``, and each names its
+layout cell with ``FOREIGN`` at 0 0. The layout's top cell of that name spans
+exactly the outline. Each abstract obstructs Metal1 to Metal5 and TopMetal1
+over the whole outline and leaves TopMetal2 over the whole outline to the
+chip.
 
 Every input-interface port (``clk``, ``rst_n``, ``s_axis_*``, ``scan_en``,
 ``scan_in``) lies on the west edge, to abut the stream buffer, and every
 output-interface port (``m_axis_*``, ``scan_out``) on the east edge, towards
-the ramp filter. The macro routes signals on Metal1 to Metal5 only, so the
-chip routes over it on TopMetal2 alone.
+the ramp filter. The macros route signals on Metal1 to Metal5 only, so the
+chip routes over them on TopMetal2 alone.
 
-The macro was laid out, analysed and signed off in R0. Inside it, the SRAMs'
-supply pins are vertical Metal4 stripes that the macro's horizontal Metal5
-straps cross, and any orientation of the whole macro keeps that crossing. The
-supply pins are what limits the orientation. They are vertical TopMetal1
-straps, which only the chip's horizontal TopMetal2 straps can cross.
+Both macros were laid out and analysed in R0, and ``rebinner`` was signed off
+in it. Inside them, the
+SRAMs' supply pins are vertical Metal4 stripes that the macro's horizontal
+Metal5 straps cross, and any orientation of the whole macro keeps that
+crossing. The supply pins are what limits the orientation. They are vertical
+TopMetal1 straps, which only the chip's horizontal TopMetal2 straps can cross.
 
 .. list-table:: Orientations
    :header-rows: 1
@@ -112,7 +145,7 @@ straps, which only the chip's horizontal TopMetal2 straps can cross.
    * - R0 (N)
      - vertical
      - west
-     - the signed-off orientation
+     - the orientation of the layouts and their analysis
    * - MX (FS)
      - vertical
      - west, order along the edge mirrored
@@ -126,191 +159,280 @@ straps, which only the chip's horizontal TopMetal2 straps can cross.
      - north or south
      - not allowed
 
-The abstract declares no ``SYMMETRY``, so the chip sets any orientation
-other than R0 by hand. The signal pins are
-centred on multiples of 0.42 um (the Metal3 pitch) from the macro's lower
-edge. In R0 the chip therefore puts the lower edge on one of its Metal3
-tracks. In MX it puts the upper edge on one, because the height is not a
-multiple of 0.42 um.
+The abstracts declare no ``SYMMETRY``, so the chip sets any orientation other
+than R0 by hand. The signal pins are centred on multiples of 0.42 um (the
+Metal3 pitch) from the macro's lower edge. In R0 the chip therefore puts the
+lower edge on one of its Metal3 tracks. In MX it puts the upper edge on one,
+because neither height is a multiple of 0.42 um.
 
 A halo of 10 um free of the chip's standard cells is recommended along the
-west and east edges. The pins there stand as close as 0.84 um, on every
-second Metal3 track, so each chip wire must arrive on its pin's own track and
-change layer outside the macro. The halo leaves the router about 20 Metal2
-and Metal4 tracks in which to stagger those vias clear of cell pins. The
-north and south edges carry no pin, and the macro's shapes stay at least
-6.5 um inside them, so the chip's cells may abut there.
+west and east edges of both macros. The pins there stand as close as 0.84 um,
+on every second Metal3 track, so each chip wire must arrive on its pin's own
+track and change layer outside the macro. The halo leaves the router about 20
+Metal2 and Metal4 tracks in which to stagger those vias clear of cell pins.
+
+The north and south edges carry no pin, and the chip's cells may abut there.
+In ``rebinner`` the macro's shapes stay at least 6.5 um inside these edges.
+In ``rebinner3`` its Metal1, Metal2 and device layers stay more than 15 um
+inside, but signal wires on Metal3 to Metal5 run in the margin below and
+above the core, as close as 0.28 um to the south edge and 5.1 um to the
+north edge. The abstract's obstructions cover them, so the chip's wires on
+those layers must keep their spacing from the outline there.
 
 Pins
 ----
 
 Every signal pin is a Metal3 rectangle of 0.72 x 0.20 um that touches its
-edge. The pins were placed beside their logic, so the order along an edge
-follows neither the port list nor the bit index, and the chip takes each
-position from the abstract. The table gives each group's span as the
-distance of the pin centres from the macro's lower edge in R0.
+edge. The output streams have the widths of the interface specification for
+the macro's lane count: ``m_axis_tdata`` has 128 bits in ``rebinner`` and 192
+in ``rebinner3``, and ``m_axis_tuser`` 38 and 57. Lane ``l`` owns
+``m_axis_tdata[64l+63:64l]``, ``m_axis_tuser[19l+18:19l]`` and bit ``l`` of
+``m_axis_tlast``, ``m_axis_tready`` and ``m_axis_tvalid``, 86 pins in all.
 
-.. list-table:: Signal pins, run ``release_1_0``
+.. list-table:: Signal pins by edge
    :header-rows: 1
 
-   * - interface
+   * - edge
      - pins
-     - edge
-     - span (um)
-     - order along the edge
-   * - clock
-     - ``clk``
-     - west
-     - 460.74
-     - single pin
-   * - reset
-     - ``rst_n``
-     - west
-     - 517.86
-     - single pin
-   * - input stream
-     - ``s_axis_tdata[127:0]``, ``s_axis_tuser``, ``s_axis_tlast``,
-       ``s_axis_tready``, ``s_axis_tvalid`` (132)
-     - west
-     - 623.70 to 816.06
-     - data bits mixed. ``tuser`` at 686.70, ``tlast`` at 692.58,
-       ``tready`` at 710.22 and ``tvalid`` at 725.34 stand among them.
-   * - output stream, lane 0
-     - ``m_axis_tdata[63:0]``, ``m_axis_tuser[18:0]``, ``m_axis_tlast[0]``,
-       ``m_axis_tready[0]``, ``m_axis_tvalid[0]`` (86)
-     - east
-     - 391.86 to 817.74
-     - data and user bits mixed. ``tlast`` at 538.02, ``tready`` at 547.26
-       and ``tvalid`` at 548.10.
-   * - output stream, lane 1
-     - ``m_axis_tdata[127:64]``, ``m_axis_tuser[37:19]``,
-       ``m_axis_tlast[1]``, ``m_axis_tready[1]``, ``m_axis_tvalid[1]`` (86)
-     - east
-     - 32.34 to 496.86
-     - data and user bits mixed. ``tlast`` at 347.34, ``tvalid`` at 364.98
-       and ``tready`` at 365.82. The two lanes overlap from 391.86 to 496.86.
-   * - scan enable
-     - ``scan_en``
-     - west
-     - 1069.74
-     - single pin
-   * - scan inputs
-     - ``scan_in[15:0]``
-     - west
-     - 34.02 to 1834.98
-     - ``scan_in[0]`` northmost, index rising southwards
-   * - scan outputs
-     - ``scan_out[15:0]``
-     - east
-     - 813.54 to 848.82
-     - mixed
+     - ``rebinner``
+     - ``rebinner3``
+   * - west
+     - ``clk``, ``rst_n``, ``s_axis_*`` (132), ``scan_en``, ``scan_in[15:0]``
+     - 151
+     - 151
+   * - east
+     - ``m_axis_*`` (86 a lane), ``scan_out[15:0]``
+     - 188
+     - 274
 
-The west edge holds 151 pins and the east edge 188. Every signal pin of the
-abstract carries its antenna areas: the gate area behind each input and the
-diffusion area of each output's driver, with the partial metal areas of the
-macro's own wiring. Some inputs (``rst_n``, ``s_axis_tvalid`` and part of
-``s_axis_tdata``) also carry the diffusion area of a diode placed inside the
-macro. The chip's antenna check and repair can therefore count the macro's
-side of each net.
+The pins were placed beside their logic, so the order along an edge follows
+neither the port list nor the bit index, and the chip takes each position
+from the abstract. In both macros ``scan_in[0]`` is the northmost scan input
+and the index rises southwards, while the data and user bits of a stream and
+the scan outputs are mixed. The table gives each group's span as the
+distance of the pin centres from the macro's lower edge in R0.
+
+.. list-table:: Pin positions from the lower edge, um
+   :header-rows: 1
+
+   * - pins
+     - ``rebinner``, ``release_1_0``
+     - ``rebinner3``, ``route-r3-c``
+   * - ``clk``
+     - 460.74
+     - 987.42
+   * - ``rst_n``
+     - 517.86
+     - 1635.06
+   * - input stream, all 132 pins
+     - 623.70 to 816.06
+     - 32.34 to 430.50
+   * - ``s_axis_tuser``, ``tlast``, ``tready``, ``tvalid``
+     - 686.70, 692.58, 710.22, 725.34
+     - 200.34, 190.26, 430.50, 237.30
+   * - output stream, lane 0
+     - 391.86 to 817.74
+     - 1683.78 to 2164.26
+   * - lane 0 ``tlast``, ``tready``, ``tvalid``
+     - 538.02, 547.26, 548.10
+     - 1986.18, 1931.58, 1932.42
+   * - output stream, lane 1
+     - 32.34 to 496.86
+     - 1169.70 to 2156.70
+   * - lane 1 ``tlast``, ``tready``, ``tvalid``
+     - 347.34, 365.82, 364.98
+     - 1331.82, 1324.26, 1325.94
+   * - output stream, lane 2
+     - no lane 2
+     - 36.54 to 745.50
+   * - lane 2 ``tlast``, ``tready``, ``tvalid``
+     - no lane 2
+     - 218.82, 446.46, 444.78
+   * - ``scan_en``
+     - 1069.74
+     - 1011.78
+   * - ``scan_in[15:0]``
+     - 34.02 to 1834.98
+     - 30.66 to 2107.98
+   * - ``scan_out[15:0]``
+     - 813.54 to 848.82
+     - 1081.50 to 1134.42
+
+In ``rebinner`` lanes 0 and 1 overlap from 391.86 to 496.86 um, and in
+``rebinner3`` from 1683.78 to 2156.70 um. The input stream of ``rebinner3``
+lies near the south-west corner, with ``s_axis_tready`` 193 um north of the
+other stream pins.
+
+Every signal pin of the abstract carries its antenna areas: the gate area
+behind each input and the diffusion area of each output's driver, with the
+partial metal areas of the macro's own wiring. Some inputs also carry the
+diffusion area of a diode placed inside the macro: in ``rebinner`` 39 of
+them (``rst_n``, ``s_axis_tvalid`` and part of ``s_axis_tdata``), in
+``rebinner3`` 11 (``m_axis_tready[0]``, five bits of ``scan_in`` and five of
+``s_axis_tdata``). The chip's antenna check and repair can therefore count
+the macro's side of each net.
 
 Power
 -----
 
-The supply pins run the height of the macro on TopMetal1. The macro draws
-nothing on TopMetal2, which belongs to the chip.
+The supply pins run the height of the macro on TopMetal1, as straps 4 um wide
+at a pitch of 75.6 um and one edge stripe 6 um wide near each side. Each
+``VSS`` strap lies 37.8 um west of a ``VDD`` strap. The macros draw nothing on
+TopMetal2, which belongs to the chip.
 
-.. list-table:: Supply pins, run ``release_1_0``
+.. list-table:: Supply pins, um
    :header-rows: 1
 
-   * - pin
-     - straps, 4 um wide at a pitch of 75.6 um
-     - edge stripes, 6 um wide
-   * - ``VDD``
-     - 35, centred at x = 83.24 to 2653.64 um, from y = 7.46 to 1916.56 um
-     - x = 6.44 and 2682.76 um (left edges), y = 7.46 to 1916.56 um
-   * - ``VSS``
-     - 35, each 37.8 um west of a ``VDD`` strap, from y = 7.46 to 1916.56 um
-     - x = 15.44 and 2673.76 um (left edges), y = 16.46 to 1907.56 um
+   * - item
+     - ``rebinner``, ``release_1_0``
+     - ``rebinner3``, ``route-r3-c``
+   * - ``VDD`` straps
+     - 35, centred at x = 83.24 to 2653.64
+     - 40, centred at x = 83.24 to 3031.64
+   * - ``VSS`` straps
+     - 35, centred at x = 45.44 to 2615.84
+     - 40, centred at x = 45.44 to 2993.84
+   * - extent of the straps
+     - y = 7.46 to 1916.56
+     - y = 7.46 to 2188.72
+   * - ``VDD`` edge stripes (left edges)
+     - x = 6.44 and 2682.76, y = 7.46 to 1916.56
+     - x = 6.44 and 3060.52, y = 7.46 to 2188.72
+   * - ``VSS`` edge stripes (left edges)
+     - x = 15.44 and 2673.76, y = 16.46 to 1907.56
+     - x = 15.44 and 3051.52, y = 16.46 to 2179.72
 
 The drop analysis assumed that the chip's TopMetal2 grid runs east to west
 over the macro. A ``VDD`` strap lies at y = 100 um from the macro's lower
-edge and every 200 um above it (10 straps), and a ``VSS`` strap 100 um north
-of each (9 straps). Each crossing with a strap of the same net was taken as
-an ideal source on a 4 x 4 um patch of the pin, 350 for ``VDD`` and 315 for
-``VSS``. The edge stripes were not fed. The analysis models neither the
-straps' width nor the vias, so the chip must join each strap to every pin it
-crosses with a via array over the pin's full width. The chip's own drop down
-to TopMetal2 must be budgeted separately.
+edge and every 200 um above it, and a ``VSS`` strap 100 um north of each.
+Each crossing with a pin strap of the same net was taken as an ideal source
+on a 4 x 4 um patch of the pin. The edge stripes were not fed.
 
-.. list-table:: Power and drop in the workload, run ``release_1_0`` (1.20 V, 25 C)
+.. list-table:: Assumed TopMetal2 straps and feed points
+   :header-rows: 1
+
+   * - item
+     - ``rebinner``
+     - ``rebinner3``
+   * - ``VDD`` straps, y
+     - 10, at 100 to 1900 um
+     - 11, at 100 to 2100 um
+   * - ``VSS`` straps, y
+     - 9, at 200 to 1800 um
+     - 10, at 200 to 2000 um
+   * - feed points, ``VDD`` and ``VSS``
+     - 350 and 315
+     - 440 and 400
+
+The analysis models neither the straps' width nor the vias, so the chip must
+join each strap to every pin it crosses with a via array over the pin's full
+width. The chip's own drop down to TopMetal2 must be budgeted separately.
+
+.. list-table:: Power and drop in the workload (1.20 V, 25 C)
    :header-rows: 1
 
    * - figure
-     - value
+     - ``rebinner``, ``release_1_0``
+     - ``rebinner3``, ``signoff-r3c``
+   * - workload run
+     - 669 us
+     - 563 us
    * - total power
      - 183.0 mW
+     - 228.1 mW
    * - average supply current
      - 152 mA
+     - 190 mA
    * - clock network
      - 23.4 mW
+     - 28.5 mW
    * - SRAMs
      - 31.0 mW
+     - 33.6 mW
    * - leakage
      - 0.03 mW
+     - 0.04 mW
    * - worst static drop on ``VDD``
-     - 2.19 mV (0.18%), limit 3%
+     - 2.19 mV (0.18%)
+     - 1.00 mV (0.08%)
    * - worst static rise on ``VSS``
-     - 1.12 mV (0.09%), limit 3%
+     - 1.12 mV (0.09%)
+     - 1.17 mV (0.10%)
    * - current density of the macro's grid
      - at most 0.15 of the technology's DC limits
+     - at most 0.17 of the technology's DC limits
 
-The activity comes from the testbench's ``workload`` run (three bands of the
-reference geometry, 669 us) at 8.0 ns without
+The drop limit is 3% on each rail. The activity comes from the testbench's
+``workload`` run (three bands of the reference geometry) at 8.0 ns without
 cell delays, so glitch power is left out. The drop is static, from the
-average power of that run. Neither peak current nor dynamic drop was
-analysed.
+average power of that run. The current density of ``rebinner3`` was measured
+by the project's own check on the drop analysis of ``signoff-r3c``, whose
+worst segments are Metal1 rails of ``VSS`` in the centre band. Neither peak
+current nor dynamic drop was analysed for either macro.
 
 Clock
 -----
 
 ``clk`` is the only clock (``core_clk``), with a period of 8.0 ns in the
-functional mode ``func`` and 40 ns in the shift mode ``shift``. The macro
+functional mode ``func`` and 40 ns in the shift mode ``shift``. Each macro
 holds its own tree, built from the core's centre. Both modes use the same
 tree, and the sign-off found the same arrivals in each.
 
-.. list-table:: Clock arrival after ``clk``, run ``release_1_0``, ns
+.. list-table:: Clock arrival after ``clk``, ns
    :header-rows: 1
 
-   * - sinks
-     - slow (1.08 V, 125 C)
-     - typical (1.20 V, 25 C)
-     - fast (1.32 V, -40 C)
-   * - every register, mean (the budgets' reference)
+   * - sinks, corner
+     - ``rebinner``, ``release_1_0``
+     - ``rebinner3``, ``signoff-r3c``
+   * - every register, mean (the budgets' reference), slow
      - 2.620
+     - 3.097
+   * - the same, typical
      - 1.678
+     - 1.985
+   * - the same, fast
      - 1.142
-   * - port registers, widest gap from that mean (495 registers)
-     - 0.184
+     - 1.350
+   * - port registers, widest gap from that mean, slow
+     - 0.184 (495 registers)
+     - 0.225 (588 registers)
+   * - the same, typical
      - 0.140
+     - 0.149
+   * - the same, fast
      - 0.116
-   * - registers outside the bank plan, earliest to latest (22,494)
-     - 2.488 to 2.854 (0.367)
-     - not reported
+     - 0.105
+   * - registers outside the bank plan, earliest to latest, slow
+     - 2.488 to 2.854 (0.367), 22,494 registers
+     - 2.880 to 3.343 (0.463), 24,805 registers
+   * - the same, fast
      - 1.094 to 1.267 (0.173)
-   * - capture registers, bank means (8 x 64)
-     - 2.017 to 2.331
-     - not reported
+     - 1.232 to 1.492 (0.260)
+   * - capture registers, bank means, slow
+     - 2.017 to 2.331 (8 banks of 64)
+     - 2.480 to 2.677 (12 banks of 64)
+   * - the same, fast
      - 0.881 to 1.090
-   * - SRAM clock pins (8)
-     - 1.367 to 1.663
-     - not reported
+     - 1.106 to 1.197
+   * - SRAM clock pins, slow
+     - 1.367 to 1.663 (8)
+     - 1.830 to 2.023 (12)
+   * - the same, fast
      - 0.611 to 0.814
-   * - timing view, min and max clock tree path
+     - 0.824 to 0.926
+   * - timing view, min and max clock tree path, slow
      - 1.371 to 2.858
-     - no view
+     - 1.828 to 3.341
+   * - the same, fast
      - 0.633 to 1.288
+     - 0.844 to 1.512
 
-A register's arrival is the mean of its early and late arrivals under the
+The typical corner was reported only for the mean and the port registers,
+and no timing view is written for it. The figures of ``rebinner3`` outside
+the bank plan, of its banks and of its SRAMs come from the clock plan check
+on the routed layout ``route-r3-c``, extracted with the sign-off's extractor
+and rules, and its clock tree paths from the timing views of that layout. A
+register's arrival is the mean of its early and late arrivals under the
 constraints' derates of 5%, with the constraints' driver (``sg13g2_buf_4``)
 on ``clk``. The arcs of the timing views start at the pin, read at a
 transition of 0.1 ns.
@@ -329,17 +451,39 @@ For its registers to line up with the macro's, the chip's tree should reach
 ``clk`` earlier than its own registers by the mean arrival of the corner.
 The mid-point of the views' clock tree path arcs is not that figure, because
 the earliest sink is an SRAM clock pin that the bank clock plan sets early on
-purpose.
+purpose. The mean arrival of ``rebinner3`` is 0.48 ns later than that of
+``rebinner`` at the slow corner, so a chip that holds both macros balances
+each against its own figure.
 
 Each bank's SRAM clock pin and capture gate hang on a buffer of their own,
-tapped from the tree after it was built. The tap is chosen so that the bank's
-64 capture registers lead the mean arrival of the other flops by
-0.5 +- 0.25 ns at the slow corner, and the SRAM clock leads further
-(specification, section Clocking and test). In ``release_1_0`` the capture
-registers lead by 0.300 to 0.614 ns and the SRAM clock pins by 0.968 to
-1.264 ns at the slow corner, and by 0.056 to 0.265 ns and 0.332 to 0.535 ns
-at the fast corner. The plan is internal. No port register is on it, so it
-changes no port budget and asks nothing of the chip.
+tapped from the tree after it was built, with eight such branches in
+``rebinner`` and twelve (``bank_clock_0`` to ``bank_clock_11``) in
+``rebinner3``. The tap is chosen so that the bank's 64 capture registers lead
+the mean arrival of the other flops by 0.5 +- 0.25 ns at the slow corner, and
+the SRAM clock leads further (specification, section Clocking and test).
+
+.. list-table:: Bank clock leads over the other flops' mean arrival, ns
+   :header-rows: 1
+
+   * - sinks, corner
+     - ``rebinner``, ``release_1_0``
+     - ``rebinner3``, ``route-r3-c``
+   * - capture registers, slow
+     - 0.300 to 0.614
+     - 0.436 to 0.633
+   * - SRAM clock pins, slow
+     - 0.968 to 1.264
+     - 1.090 to 1.283
+   * - capture registers, fast
+     - 0.056 to 0.265
+     - 0.159 to 0.251
+   * - SRAM clock pins, fast
+     - 0.332 to 0.535
+     - 0.431 to 0.533
+
+Every bank of both macros is within its planned lead. The plan is internal.
+No port register is on it, so it changes no port budget and asks nothing of
+the chip.
 
 Reset
 -----
@@ -347,9 +491,9 @@ Reset
 ``rst_n`` is synchronous and active low. It is timed like every other input
 against the 3.2 ns budget, so the chip must drive it from the ``core_clk``
 domain, and the clock must run while it is low. It is registered once at the
-macro's top and once more in each unit, so the internal reset follows
+core's top and once more in each unit, so the internal reset follows
 ``rst_n`` by two cycles and lasts as long as its low pulse. One cycle of
-``rst_n`` low is enough.
+``rst_n`` low is enough. The top module of ``rebinner3`` adds no register.
 
 .. list-table:: Reset behaviour
    :header-rows: 1
@@ -372,70 +516,90 @@ macro's top and once more in each unit, so the internal reset follows
      - kept
 
 A configuration packet must set at least ``fan_views`` and
-``parallel_views`` before the first data beat after reset. In
-``release_1_0`` the routed netlist, started from an unknown state and reset
-for two cycles, held ``s_axis_tready``, ``m_axis_tvalid`` and
-``m_axis_tlast`` at known values for the 200 cycles that followed.
+``parallel_views`` before the first data beat after reset. The routed
+netlist of each macro (``release_1_0`` and ``route-r3-c``), started from an
+unknown state and reset for two cycles, held ``s_axis_tready``, every
+``m_axis_tvalid`` and every ``m_axis_tlast`` at known values for the 200
+cycles that followed.
 
 Test
 ----
 
 ``scan_en`` high shifts 16 scan chains from ``scan_in[i]`` to
-``scan_out[i]`` and opens every clock gate. Every flop of the macro, 23,006
-in all, is a scan flop on one of the chains, which were stitched by location
-after placement. No chain inverts from its input to its output. Shift is
-timed in the ``shift`` mode at 40 ns (25 MHz) at all three corners, with the
-functional port budgets. A capture cycle, with ``scan_en`` low, is timed as
-the functional mode.
-``scan_en`` has the same 3.2 ns input budget as the other inputs. Its paths
-were timed by the layout flow at the functional period, but not at sign-off,
-which holds it constant in each mode.
+``scan_out[i]`` and opens every clock gate. Every flop of the macro is a scan
+flop on one of the chains, which were stitched by location after placement.
+No chain inverts from its input to its output. Shift is timed in the
+``shift`` mode at 40 ns (25 MHz) at all three corners, with the functional
+port budgets. A capture cycle, with ``scan_en`` low, is timed as the
+functional mode. ``scan_en`` has the same 3.2 ns input budget as the other
+inputs. Its paths were timed by the layout flow at the functional period, but
+not at sign-off, which holds it constant in each mode.
 
-.. list-table:: Scan chains, run ``release_1_0``
+.. list-table:: Scan chains, flops
    :header-rows: 1
 
    * - chain
-     - flops
-     - chain
-     - flops
+     - ``rebinner``, ``release_1_0``
+     - ``rebinner3``, ``route-r3-c``
    * - 0
      - 1,379
-     - 8
-     - 1,384
+     - 1,530
    * - 1
      - 1,380
-     - 9
-     - 1,418
+     - 1,531
    * - 2
      - 1,380
-     - 10
-     - 1,952
+     - 1,533
    * - 3
      - 1,380
-     - 11
-     - 1,538
+     - 1,536
    * - 4
      - 1,380
-     - 12
-     - 1,449
+     - 1,564
    * - 5
      - 1,384
-     - 13
-     - 1,389
+     - 1,723
    * - 6
      - 1,380
-     - 14
-     - 1,412
+     - 1,542
    * - 7
      - 1,380
-     - 15
+     - 1,626
+   * - 8
+     - 1,384
+     - 1,649
+   * - 9
+     - 1,418
+     - 1,632
+   * - 10
+     - 1,952
+     - 1,613
+   * - 11
+     - 1,538
+     - 1,603
+   * - 12
+     - 1,449
+     - 1,562
+   * - 13
+     - 1,389
+     - 1,624
+   * - 14
+     - 1,412
+     - 1,662
+   * - 15
      - 1,421
+     - 1,643
+   * - all chains
+     - 23,006
+     - 25,573
+   * - shift cycles to load every chain
+     - 1,952 (78.1 us at 25 MHz), set by chain 10
+     - 1,723 (68.9 us at 25 MHz), set by chain 5
 
-Loading every chain takes 1,952 shift cycles (78.1 us at 25 MHz), set by
-chain 10. In ``release_1_0`` a flush of every chain through the routed
-netlist returned each bit after exactly its chain's length. A shift leaves
-the macro in an arbitrary state, so a reset must follow a scan test before
-the functional mode.
+For each macro, a flush of every chain through the routed netlist
+(``release_1_0`` and ``route-r3-c``) returned each bit after exactly its
+chain's length. A shift leaves the macro in an arbitrary state, so a reset
+must follow a scan test before the functional mode.
 
 The SRAMs are not on the chains. Their BIST ports are tied off inside the
 macro and ``A_DLY`` is tied high, so the chip reaches the SRAMs only through
@@ -444,19 +608,19 @@ the functional ports.
 Not checked
 -----------
 
-The sign-off ran the kit's DRC deck (590 rules) without its extra rules, as
-the sign-off configuration sets (``[decks] extra_rules = false``), and did
-not check density. The SRAMs were taken as the kit's cells and not checked
-inside, in DRC or in LVS.
+The sign-off runs of both macros ran the kit's DRC deck (590 rules) without
+its extra rules, as the sign-off configurations set
+(``[decks] extra_rules = false``), and did not check density. The SRAMs were
+taken as the kit's cells and not checked inside, in DRC or in LVS.
 
 The flow inserts no fill shapes. Filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``, no decap cells) close the rows before detailed routing,
 but the flow's density fill is off (``USE_FILL`` is not set and defaults to
-0), so its fill step copies the routed layout unchanged. The layout holds no
-metal, active or poly fill. The chip must fill the macro's area at chip level
+0), so its fill step copies the routed layout unchanged. The layouts hold no
+metal, active or poly fill. The chip must fill the macros' area at chip level
 and run the density rules and the extra rules over it. That fill adds
-coupling capacitance, which the parasitics and the macro's sign-off timing
+coupling capacitance, which the parasitics and the macros' sign-off timing
 do not hold.
 
 Neither crosstalk delay nor noise was analysed, and no test patterns or fault
-coverage were produced for the macro.
+coverage were produced for either macro.

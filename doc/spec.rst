@@ -736,11 +736,11 @@ sites of 0.48 um. The die adds 25 um all round and is 1.4:1.
    * - die
      - 0, 0
      - 3072.60, 2194.72
-     - 3072.60 x 2194.72 (6,743,501 um2, within 7,000,000)
+     - 3072.60 x 2194.72 (6,743,497 um2, within 7,000,000)
    * - core
      - 25.44, 26.46
      - 3047.52, 2169.72
-     - 3022.08 x 2143.26 (6,477,122 um2)
+     - 3022.08 x 2143.26 (6,477,103 um2)
 
 Starting utilization is counted, for both macros, on the synthesized netlist
 that the floorplan reads, before the scan flops are swapped in. With the scan

@@ -40,9 +40,7 @@ reference model with ``LANES = 3`` and is rewritten by
 
 The cases are those of ``tests/cases`` with the same inputs, except that
 ``ring_limit`` uses the ratio that brings its geometry exactly to the ring
-occupancy limit of 48 views, and ``parity`` adds a band with a falling knot
-table, in which a ray takes a held word from the upper view of the ray
-before.
+occupancy limit of 48 views.
 
 Each case folder holds the input stream (``input.hex``), the expected beats
 of each lane (``lane0.hex`` to ``lane2.hex``), the beat counts
@@ -244,14 +242,13 @@ def parity():
     stream.band()
 
     # A falling knot table, so that a ray steps up a view while its channel steps down and takes a
-    # held word from the upper view of the ray before. The two-lane cases stay as released.
-    if LANES == 3:
-        registers = reference(fan_views=40, parallel_views=18, step=fixed(1.5), start=fixed(0.3) + 500,
-                              centre=round(63.3 * 4096))
-        registers["value"] = [-value for value in registers["value"]]
-        registers["slope"] = [-slope for slope in registers["slope"]]
-        stream.configure(registers)
-        stream.band()
+    # held word from the upper view of the ray before.
+    registers = reference(fan_views=40, parallel_views=18, step=fixed(1.5), start=fixed(0.3) + 500,
+                          centre=round(63.3 * 4096))
+    registers["value"] = [-value for value in registers["value"]]
+    registers["slope"] = [-slope for slope in registers["slope"]]
+    stream.configure(registers)
+    stream.band()
     return stream
 
 
@@ -409,7 +406,7 @@ def check(name, stream, results):
             found |= parity_cover(registers)
         if len(found) != 4:
             raise SystemExit(f"parity: only {sorted(found)} of the four (i, j) parities are covered")
-        if LANES == 3 and not any(upper_held(registers) for registers in stream.bands):
+        if not any(upper_held(registers) for registers in stream.bands):
             raise SystemExit("parity: no ray takes a held word from the upper view of the ray before")
 
 

@@ -20,4 +20,4 @@ place-r3-fenced,uncommitted,3,placement,-2.398,,,,,,floorplan_3_lanes.rst
 place-r3-buffers,ae335c3,3,placement,-0.334,,,,,,floorplan_3_lanes.rst
 route-r3-a,uncommitted,3,detailed routing,0.193,0.000,0.016,,0,,floorplan_3_lanes.rst
 route-r3-b,ae335c3,3,detailed routing,-0.218,,0.021,,0,,floorplan_3_lanes.rst
-route-r3-c,uncommitted,3,detailed routing,0.206,0.000,0.020,67,0,,floorplan_3_lanes.rst
+route-r3-c,ae335c3,3,detailed routing,0.206,0.000,0.020,67,0,,floorplan_3_lanes.rst

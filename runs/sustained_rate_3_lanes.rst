@@ -42,10 +42,10 @@ with the figure 77, as before. Adding ``goals`` to the three-lane run gives::
 A first mutant run left four survivors. One of them, ``stage4_source[5]``
 of lane 2 stuck at 0, takes a held word from the lower view where the upper
 one is needed. No case had a ray that steps up a view while its channel steps
-down, because every knot table rose or had a ratio of 0. The three-lane
-``parity`` case now ends with a band that has a falling table, with 379 such
-rays, and ``parity`` catches the mutant. The two-lane cases were left as
-released, so ``rebinner``'s bench still lacks this band.
+down, because every knot table rose or had a ratio of 0. The ``parity``
+case of both lane counts now ends with a band that has a falling table (379
+such rays with three lanes), and ``parity`` catches the mutant. The two-lane
+run passes with the new band as well.
 
 The other three cannot change a port in a cycle-blind check:
 
