@@ -15,3 +15,19 @@ rebinner,setup_slack_ns,0.57885
 rebinner,synth_cells,108709
 rebinner,timed_endpoints,94086
 rebinner,wire_length_um,7.99046e+06
+rebinner3,bench_band_cycles_per_view,128
+rebinner3,bench_cycles_per_view,64.11
+rebinner3,bench_steady_end_ns,471816
+rebinner3,bench_steady_start_ns,287184
+rebinner3,cell_area_um2,2.92186e+06
+rebinner3,core_area_um2,6.4771e+06
+rebinner3,die_area_um2,6.7435e+06
+rebinner3,excepted_endpoints,0
+rebinner3,exceptions,2
+rebinner3,hold_slack_ns,0.019849
+rebinner3,period_ns,8
+rebinner3,power_mw,228.059
+rebinner3,setup_slack_ns,0.2071
+rebinner3,synth_cells,134716
+rebinner3,timed_endpoints,105144
+rebinner3,wire_length_um,1.18608e+07
