@@ -815,6 +815,18 @@ a region in the east strip, by their pins. That region took stage 7's last
 multiply with them and cost stage 7 2 ns at placement, so the queues place
 freely (run record ``floorplan_3_lanes``).
 
+.. figure:: images/layout_units_rebinner3.png
+   :width: 600
+   :alt: routed layout of rebinner3 with each unit in its own colour
+
+   Routed layout of ``rebinner3`` coloured by unit, drawn by
+   ``make picture-units MACRO=rebinner3`` from the layout of release 1.1.
+
+The write buffers fill their regions around both columns. The lanes, the
+arbiter and the crossbar sit in the centre band, mostly in its northern
+two thirds, with the offset generator below them. The output queues took the
+east band by their pins and the north end of the centre band, above lane 0.
+
 Clocking
 ~~~~~~~~
 

@@ -33,22 +33,31 @@ while {[gets $units line] >= 0} {
 }
 close $units
 
-# legend in a strip under the core, three entries a row
+# legend in a strip under the core, three entries a row, and the other cells on a row of their own
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
-set strip [expr {0.2 * $height}]
+set places {}
 set entry 0
 foreach {unit group} $groups {
-    lassign $group highlight color text
-    if {$text eq "" || ![dict exists $shown $unit]} {
+    if {[lindex $group 2] eq "" || ![dict exists $shown $unit]} {
         continue
     }
+    if {$unit eq "other"} {
+        set entry [expr {($entry + 2) / 3 * 3}]
+    }
+    dict set places $unit $entry
+    incr entry
+}
+set rows [expr {($entry + 2) / 3}]
+set base [expr {0.2 * $height}]
+set strip [expr {$base * max(3, $rows) / 3.0}]
+dict for {unit entry} $places {
+    lassign [dict get $groups $unit] highlight color text
     set x [expr {[lindex {0.01 0.37 0.69} [expr {$entry % 3}]] * $width}]
-    set y [expr {-0.22 * $strip - ($entry / 3) * 0.28 * $strip}]
+    set y [expr {-0.22 * $base - ($entry / 3) * 0.28 * $base}]
     add_label -position [list $x $y] -anchor "left center" -color $color -size 16 "\u25a0"
     add_label -position [list [expr {$x + 0.025 * $width}] $y] -anchor "left center" -color white -size 12 $text
-    incr entry
 }
 
 gui::set_display_controls "Layers/*" visible false
