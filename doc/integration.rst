@@ -12,11 +12,12 @@ time them. Ports and their protocol are in the interface specification.
 The figures of ``rebinner`` come from release 1.0, that is the layout of
 commit bdd73d3 and its sign-off run ``release_1_0``, which ended SIGNOFF
 PASS. The figures of ``rebinner3`` come from its routed layout ``route-r3-c``
-and the sign-off run ``signoff-r3c`` of that layout. ``rebinner3`` is not
-signed off. ``signoff-r3c`` passed every check of the layout, timing, power
-and drop, and ended SIGNOFF FAIL on two items: the sustained rate of 64.11
-cycles per parallel view across a band change, where the goal is at most 64,
-and the run's record, because it was not run as a recorded sign-off.
+and the sign-off run ``signoff-r3c`` of that layout. Release 1.1 (commit
+41e05c8, run ``release_1_1``) rebuilt both layouts from a clean checkout equal
+to the byte and gave the same sign-off figures. ``rebinner`` ended SIGNOFF
+PASS there. ``rebinner3`` passed every other check and ended SIGNOFF OPEN on
+its sustained rate of 64.11 cycles per parallel view across a band change,
+where the goal is at most 64, so it is not signed off on that goal.
 
 Views
 -----
@@ -48,15 +49,13 @@ below).
 
 The abstracts and timing views of both macros are also committed under
 ``views/``, and the sign-off holds them equal to the ones that ``make views``
-rebuilds. ``release_1_0`` found ``rebinner``'s release 1.0 views equal.
-``signoff-r3c`` did not compare ``rebinner3``'s, because its configuration
-listed no view for that check at the time.
+rebuilds. ``release_1_1`` found the views of both macros equal to the rebuilt
+ones.
 
 Release 1.1 reissues the timing views of ``rebinner``. Their ``area``
 attribute now gives the outline's area, 5,187,166.624 um2, where release 1.0
 gave 4,782,528 um2, and nothing else in them has changed. They are rebuilt by
-``make views`` from the release layout, and no sign-off run has compared them
-yet. The timing views of ``rebinner3`` give its outline's area,
+``make views`` from the release layout. The timing views of ``rebinner3`` give its outline's area,
 6,743,496.672 um2, from the start.
 
 The layout holds the standard cells' and the SRAMs' layouts as well. Each
@@ -366,8 +365,8 @@ The drop limit is 3% on each rail. The activity comes from the testbench's
 ``workload`` run (three bands of the reference geometry) at 8.0 ns without
 cell delays, so glitch power is left out. The drop is static, from the
 average power of that run. The current density of ``rebinner3`` was measured
-by the project's own check on the drop analysis of ``signoff-r3c``, whose
-worst segments are Metal1 rails of ``VSS`` in the centre band. Neither peak
+by the project's own check on the drop analysis of ``signoff-r3c`` (0.17 of
+the limits, the same in ``release_1_1``), whose worst segments are Metal1 rails of ``VSS`` in the centre band. Neither peak
 current nor dynamic drop was analysed for either macro.
 
 Clock
