@@ -40,10 +40,19 @@ load_ff = 20
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# one parallel view per 64 cycles, sustained, with 3 lanes: the input's rate
+# one parallel view per 64 cycles, sustained, with 3 lanes: the input's rate of one fan
+# view per 64 cycles of view data. Counted over one band period across a band change,
+# leaving out only the cycles in which the input delivers the next band's configuration
+# beats, which are the input's time and not the block's.
 [[goal]]
 figure = "bench_cycles_per_view"
 max = 64
+
+# the block keeps up with its input: no cycle of the reference workload with an input
+# beat offered and not taken
+[[goal]]
+figure = "bench_input_cycles_held"
+max = 0
 
 # outline within 7 mm2
 [[goal]]
