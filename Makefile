@@ -19,7 +19,7 @@ SIGNOFF_CONFIG = signoff/$(MACRO).toml
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test check check-macro ci model bench mutants formal formal-selftest early slack-gate route-gate power-sources signoff \
+.PHONY: all test check check-macro ci model bench mutants formal formal-selftest rate-stall early slack-gate route-gate power-sources signoff \
         signoff-macro clean
 
 # continuous integration, for each macro: the bench with coverage and mutants beside the flow, the placed
@@ -62,6 +62,19 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/mutants
+
+# the rate figures on a block that falls behind: the workload with the input port shut at the last band
+# switch, on a configuration in the build folder; its goals must fail
+STALL_CYCLES ?= 64
+STALL_DIR = $(BUILD)/rate_stall
+rate-stall:
+	mkdir -p $(STALL_DIR)
+	python3 scripts/stall_config.py --config $(SIGNOFF_CONFIG) --cycles $(STALL_CYCLES) \
+		--output $(STALL_DIR)
+	signoff run $(STALL_DIR)/$(MACRO).toml --only lock,design,bench,goals --out $(STALL_DIR)/signoff -v \
+		> $(STALL_DIR)/signoff.log 2>&1; tail -n 20 $(STALL_DIR)/signoff.log
+	grep -q '^ *fail bench_cycles_per_view: ' $(STALL_DIR)/signoff.log
+	grep -q '^ *fail bench_input_cycles_held: ' $(STALL_DIR)/signoff.log
 
 # constraints and taps on the placed layout
 early: $(EXPORT_DIR)/placed.def

@@ -27,6 +27,8 @@ module rebinner_tb;
   logic [127:0] s_axis_tdata = '0;
   logic s_axis_tvalid = 1'b0;
   wire s_axis_tready;
+  wire dut_tvalid;
+  wire dut_tready;
   logic s_axis_tlast = 1'b0;
   logic s_axis_tuser = 1'b0;
   wire [64*LANES-1:0] m_axis_tdata;
@@ -42,8 +44,8 @@ module rebinner_tb;
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
+    .s_axis_tvalid(dut_tvalid),
+    .s_axis_tready(dut_tready),
     .s_axis_tlast(s_axis_tlast),
     .s_axis_tuser(s_axis_tuser),
     .m_axis_tdata(m_axis_tdata),
@@ -55,6 +57,18 @@ module rebinner_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // BENCH_STALL_CYCLES=N models a block that falls behind: the workload's input port is shut for N cycles
+  // from the first data beat of the last band
+`ifdef BENCH_STALL_CYCLES
+  localparam int STALL_CYCLES = `BENCH_STALL_CYCLES;
+`else
+  localparam int STALL_CYCLES = 0;
+`endif
+  int stall_left = 0;
+  bit stall_started = 1'b0;
+  assign dut_tvalid = s_axis_tvalid & (stall_left == 0);
+  assign s_axis_tready = dut_tready & (stall_left == 0);
 
   // test vectors
   logic [131:0] beats [INPUT_DEPTH];
@@ -237,7 +251,7 @@ module rebinner_tb;
       beat = beats[k];
       if ($isunknown(beat)) fail($sformatf("case %s: input beat %0d unreadable", name, k));
       beat_band[k] = bands;
-      beat_view[k] = views;
+      beat_view[k] = in_band ? views : 0;
       if (beat[129]) begin
         if (beat[55:48] == 8'h00) shadow_fan = beat[11:0];
         if (beat[55:48] == 8'h01) shadow_parallel = beat[11:0];
@@ -460,6 +474,16 @@ module rebinner_tb;
     end
     low_before = low_last;
     low_last = low_now;
+
+    // the shut port takes effect after every reader of this edge
+    if (stall_left > 0)
+      stall_left <= stall_left - 1;
+    else if (STALL_CYCLES > 0 && test == "workload" && !stall_started && bands > 1 && next_beat < input_count
+             && next_beat > band_last_beat[bands - 2] && !beats[next_beat][129]) begin
+      stall_left <= STALL_CYCLES;
+      stall_started = 1'b1;
+      $display("stall: input port shut for %0d cycles from cycle %0d, at input beat %0d", STALL_CYCLES, cycle + 1, next_beat);
+    end
   end
 
   // every output comes from a register, so nothing moves when the inputs change between edges
@@ -491,7 +515,7 @@ module rebinner_tb;
   endfunction
 
   task automatic report_workload();
-    int first, last, middle, first_data, earlier_band, later_band, band_beats, span_held, hundredths;
+    int first, last, middle, first_data, earlier_band, later_band, band_beats, span_held, hundredths, config_cycles;
     longint steady, span;
     if (bands < 3) fail("workload: three bands expected");
     for (int b = 1; b < bands; b++)
@@ -545,10 +569,18 @@ module rebinner_tb;
     $display("workload: %0d cycles with an input beat held in that span; band %0d is %0d input beats, %0d.%02d cycles per parallel view at one beat a cycle",
              span_held, later_band, band_beats, hundredths / 100, hundredths % 100);
 
-    // the derivative's goal is the input's own rate, where a figure rounded to a whole cycle would hide a miss
+    // The rate leaves out the cycles in which a configuration beat is taken, which are the input's time.
+    // A cycle in which any beat is held stays in.
+    config_cycles = 0;
+    for (int k = 0; k < input_count; k++)
+      if (beats[k][129] && accepted[k] > view_end(earlier_band, middle) && accepted[k] <= view_end(later_band, middle))
+        config_cycles++;
     hundredths = int'((100 * span + band_parallel[0] / 2) / band_parallel[0]);
-    if (LANES == 2) $display("FIGURE cycles_per_view %0d", (span + band_parallel[0] / 2) / band_parallel[0]);
-    else $display("FIGURE cycles_per_view %0d.%02d", hundredths / 100, hundredths % 100);
+    $display("workload: %0d.%02d cycles per parallel view over that span with its %0d configuration beats",
+             hundredths / 100, hundredths % 100, config_cycles);
+    hundredths = int'((100 * (span - config_cycles) + band_parallel[0] / 2) / band_parallel[0]);
+    $display("FIGURE cycles_per_view %0d.%02d", hundredths / 100, hundredths % 100);
+    $display("FIGURE input_cycles_held %0d", held_cycles.size());
     $display("FIGURE steady_start_ns %0d", longint'(real'(view_end(earlier_band, middle)) * period_ns));
     $display("FIGURE steady_end_ns %0d", longint'(real'(view_end(later_band, middle)) * period_ns));
   endtask
