@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cycle_model
 import rebinner_model as model
 
 LANES = 2
@@ -278,6 +279,20 @@ def band_rate():
     return stream
 
 
+def lane_rate():
+    # Two bands with falling tables and two parallel views a fan view, so that the lanes set the rate
+    # and step up a view every few rays. The first band's rate is measured, and its larger view shift
+    # moves the held words through ring positions above 128.
+    stream = Stream(14)
+    for ratio in (12288, 6144):
+        registers = reference(fan_views=200, parallel_views=400, step=fixed(0.5), ratio=ratio)
+        registers["value"] = [-value for value in registers["value"]]
+        registers["slope"] = [-slope for slope in registers["slope"]]
+        stream.configure(registers)
+        stream.band()
+    return stream
+
+
 def reset_before():
     # a fine step keeps the lanes on shared banks, so some lane is usually stalled
     stream = Stream(12)
@@ -312,6 +327,7 @@ CASES_BY_NAME = {
     "band_rate": band_rate,
     "reset_before": reset_before,
     "reset": reset,
+    "lane_rate": lane_rate,
 }
 
 
@@ -341,6 +357,32 @@ def release_beats(stream):
                                          registers["fan_views"])
                 releases[lane].append(views[high] if low <= high else None)
     return releases
+
+
+# cycles per parallel view of the first band's steady blocks in the cycle model
+
+RATE_BLOCK = 48
+RATE_MARGIN = 24
+
+
+def rate_blocks(registers):
+    return [(first, first + RATE_BLOCK) for first in range(RATE_BLOCK, registers["parallel_views"], RATE_BLOCK)
+            if first + RATE_BLOCK <= registers["parallel_views"] - RATE_MARGIN]
+
+
+def model_rate(stream):
+    simulation = cycle_model.Simulation(LANES, stream.bands, cycle_model.WRITE_DEPTH, cycle_model.WRITE_HIGH,
+                                        cycle_model.WRITE_LOW).run()
+    if simulation.hang or simulation.read_errors:
+        raise SystemExit("lane_rate: the cycle model does not finish the case")
+    band = 0
+    blocks = rate_blocks(stream.bands[band])
+
+    def block_end(first, last):
+        return max(simulation.last_beats[(band, view)] for view in range(first, last))
+
+    cycles = block_end(*blocks[-1]) - block_end(blocks[0][0] - RATE_BLOCK, blocks[0][0])
+    return -(-100 * cycles // (RATE_BLOCK * len(blocks)))
 
 
 def write_releases(directory, releases):
@@ -436,6 +478,10 @@ def main():
             shutil.rmtree(directory)
         model.write_case(directory, stream.beats, results)
         write_releases(directory, release_beats(stream))
+        if name == "lane_rate":
+            hundredths = model_rate(stream)
+            (directory / "rate.hex").write_text(f"{hundredths:08x}\n")
+            print(f"lane_rate: cycle model {hundredths / 100:.2f} cycles per view in the first band's steady blocks")
         print(f"{name}: {len(stream.bands)} bands, {len(stream.beats)} input beats, "
               + ", ".join(f"lane {lane} {len(beats)}" for lane, beats in enumerate(results)))
     return 0

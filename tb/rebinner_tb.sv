@@ -212,12 +212,16 @@ module rebinner_tb;
   endtask
 
   // case files
+  function automatic string case_dir(string name);
+    return {LANES == 2 ? "tests/cases/" : $sformatf("tests/cases_%0d_lanes/", LANES), name};
+  endfunction
+
   task automatic load_case(string name);
     string dir;
     int total [LANES];
     int shadow_fan, shadow_parallel, in_band, views;
     logic [131:0] beat;
-    dir = {LANES == 2 ? "tests/cases/" : $sformatf("tests/cases_%0d_lanes/", LANES), name};
+    dir = case_dir(name);
     case_name = name;
     for (int k = 0; k <= LANES; k++) counts[k] = '1;
     $readmemh({dir, "/counts.hex"}, counts);
@@ -673,6 +677,58 @@ module rebinner_tb;
     if (windows < 3) defer_fail($sformatf("full rate: only %0d passes streamed on every lane", windows));
   endtask
 
+  // The first band of lane_rate repeats its geometry every block of 48 views and the lanes set its rate,
+  // so every block must take the same time wherever the band lies in the ring, and no longer than the
+  // cycle model allows.
+  localparam int RATE_BLOCK = 48;
+  localparam int RATE_MARGIN = 24;
+  localparam int RATE_SPREAD = 48;
+  localparam int MODEL_MARGIN_PERCENT = 10;
+
+  function automatic longint block_end(int band, int first);
+    longint latest;
+    latest = 0;
+    for (int p = first; p < first + RATE_BLOCK; p++)
+      if (view_end(band, p) > latest) latest = view_end(band, p);
+    return latest;
+  endfunction
+
+  task automatic check_lane_rate();
+    logic [31:0] model_rate [1];
+    int band, blocks, shortest, longest, hundredths, limit;
+    longint block_cycles, total;
+    string text;
+    model_rate[0] = 'x;
+    $readmemh({case_dir("lane_rate"), "/rate.hex"}, model_rate);
+    if ($isunknown(model_rate[0])) fail("lane_rate: rate.hex missing");
+    band = 0;
+    blocks = 0;
+    total = 0;
+    shortest = 32'h7fffffff;
+    longest = 0;
+    text = "";
+    for (int first = RATE_BLOCK; first + RATE_BLOCK <= band_parallel[band] - RATE_MARGIN; first += RATE_BLOCK) begin
+      block_cycles = block_end(band, first) - block_end(band, first - RATE_BLOCK);
+      if (block_cycles < shortest) shortest = int'(block_cycles);
+      if (block_cycles > longest) longest = int'(block_cycles);
+      total += block_cycles;
+      blocks++;
+      text = {text, $sformatf(" %0d", block_cycles)};
+    end
+    if (blocks < 4) fail("lane_rate: too few blocks in the first band");
+    hundredths = int'((100 * total + RATE_BLOCK * blocks - 1) / (RATE_BLOCK * blocks));
+    limit = int'(model_rate[0]) * (100 + MODEL_MARGIN_PERCENT) / 100;
+    $display("lane_rate: band %0d, cycles of each block of %0d views:%s; %0d.%02d cycles per view, cycle model %0d.%02d",
+             band, RATE_BLOCK, text, hundredths / 100, hundredths % 100, model_rate[0] / 100, model_rate[0] % 100);
+    if (longest - shortest > RATE_SPREAD)
+      defer_fail($sformatf("lane_rate: blocks of one geometry took %0d to %0d cycles, more than %0d apart",
+                           shortest, longest, RATE_SPREAD));
+    if (hundredths > limit)
+      defer_fail($sformatf("lane_rate: %0d.%02d cycles per view, over the cycle model's %0d.%02d by more than %0d%%",
+                           hundredths / 100, hundredths % 100, model_rate[0] / 100, model_rate[0] % 100,
+                           MODEL_MARGIN_PERCENT));
+  endtask
+
 `ifdef BENCH_PROBES
   // Probes inside the design for the rate study. Only make sim-probes sets BENCH_PROBES, because the
   // sign-off bench must not reach inside the design.
@@ -864,6 +920,14 @@ module rebinner_tb;
 
     if (test == "reset") run_reset();
     else finish_case();
+    if (check_cadence) check_full_rate();
+
+    // the lanes' own rate, on a second case after the first
+    if (test == "full_rate") begin
+      load_case("lane_rate");
+      finish_case();
+      check_lane_rate();
+    end
 
     begin
       int waits;
@@ -877,7 +941,6 @@ module rebinner_tb;
         defer_fail($sformatf("band_rate: ray 0 of a released view followed the last beat of its window by %0d to %0d cycles, more than 8 apart",
                              shortest, longest));
     end
-    if (check_cadence) check_full_rate();
     if (test == "tready_drop") begin
       $display("tready_drop: TREADY dropped %s times after runs of transfers", per_lane(drop_step));
       for (int l = 0; l < LANES; l++)
