@@ -51,10 +51,12 @@ FORMAL_DIR = $(abspath $(BUILD))/formal
 formal:
 	cd formal && sby -f --prefix $(FORMAL_DIR)/write_buffer_fill write_buffer_fill.sby proof
 	cd formal && sby -f --prefix $(FORMAL_DIR)/generator_finish generator_finish.sby proof
+	cd formal && sby -f --prefix $(FORMAL_DIR)/ready_flag ready_flag.sby proof
 
 formal-selftest:
 	cd formal && sby -f --prefix $(FORMAL_DIR)/write_buffer_fill write_buffer_fill.sby reversed
 	cd formal && sby -f --prefix $(FORMAL_DIR)/generator_finish generator_finish.sby reach
+	cd formal && sby -f --prefix $(FORMAL_DIR)/ready_flag ready_flag.sby every_pop
 
 # bench on the RTL, as the sign-off runs it
 bench:
