@@ -1,6 +1,7 @@
 name,figure,value
 rebinner,bench_band_cycles_per_view,129
-rebinner,bench_cycles_per_view,77
+rebinner,bench_cycles_per_view,76.58
+rebinner,bench_input_cycles_held,12835
 rebinner,bench_steady_end_ns,556632
 rebinner,bench_steady_start_ns,335784
 rebinner,cell_area_um2,2.44224e+06
@@ -16,7 +17,8 @@ rebinner,synth_cells,108709
 rebinner,timed_endpoints,94086
 rebinner,wire_length_um,7.99046e+06
 rebinner3,bench_band_cycles_per_view,128
-rebinner3,bench_cycles_per_view,64.11
+rebinner3,bench_cycles_per_view,64
+rebinner3,bench_input_cycles_held,0
 rebinner3,bench_steady_end_ns,471816
 rebinner3,bench_steady_start_ns,287184
 rebinner3,cell_area_um2,2.92186e+06
