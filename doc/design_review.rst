@@ -201,7 +201,8 @@ and the test or run that covers it. Run names are those of the testbench
        synthesized count at both lane counts, and a count over 150,000 is
        written down with its cause.
      - run record of each RTL change (none was needed: ``rebinner3`` uses the
-       RTL of release 1.0, 134,728 cells at three lanes, 108,717 at two)
+       RTL of release 1.0, 134,716 synthesized cells at three lanes and
+       108,709 at two in run ``release_1_2``)
    * - 21
      - A shared RTL change for the derivative changes ``rebinner``'s netlist
        and, through the rebuilt views, its abstract and models, so release 1.0
@@ -211,3 +212,24 @@ and the test or run that covers it. Run names are those of the testbench
        netlist is proved equal to release 1.0's.
      - ``make equiv-release``; ``rebinner``'s sign-off from the same clean
        checkout
+   * - 22
+     - While the input sets the rate, a ray that reads a word it already holds
+       costs nothing that a port shows, so the held-word tags can lose hits
+       unseen. Two such mutants of ``rebinner3`` survived every run of
+       release 1.1.
+     - moderate
+     - A case in which the lanes set the rate, with falling knot tables and
+       ring positions above 128, holds its blocks to equal times and to the
+       cycle model.
+     - ``lane_rate`` case of the ``full_rate`` run; the sign-off's mutant
+       draw on ``rebinner3``
+   * - 23
+     - The rate figure of ``rebinner3`` counted the cycles in which the input
+       sends the next band's configuration packet, so a block that never
+       holds its input read 64.11 cycles per view against at most 64.
+     - moderate
+     - The figure leaves out the cycles that take a configuration beat and
+       keeps every cycle with a beat held. A second goal counts the held input
+       cycles of the whole workload.
+     - ``workload`` run; ``make rate-stall`` with the input port shut for 64
+       cycles

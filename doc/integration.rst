@@ -484,6 +484,40 @@ Every bank of both macros is within its planned lead. The plan is internal.
 No port register is on it, so it changes no port budget and asks nothing of
 the chip.
 
+Throughput
+----------
+
+The rate is measured on the reference workload: three bands of the reference
+geometry (360 fan views and 360 parallel views of 128 rays), each after its
+configuration packet, with an input beat offered in every cycle and every
+``m_axis_tready`` high. The span runs from the last beat of parallel view 180
+of band 1 to that of band 2. The cycles in which the macro takes a beat of the
+next band's configuration packet are the source's own time and are left out,
+and the rest is divided by 360. Held input cycles are those of the whole
+workload with ``s_axis_tvalid`` high and ``s_axis_tready`` low.
+
+.. list-table:: Reference workload, sign-off bench of run ``release_1_2``
+   :header-rows: 1
+
+   * - macro
+     - cycles per parallel view
+     - with the configuration beats
+     - input cycles held
+     - goal
+   * - ``rebinner``
+     - 76.58
+     - 76.68
+     - 12,835
+     - at most 96 cycles per view
+   * - ``rebinner3``
+     - 64.00
+     - 64.11
+     - 0
+     - at most 64 cycles per view and no input cycle held
+
+``rebinner3`` keeps up with a source that sends one fan view every 64 cycles.
+``rebinner`` holds such a source back, and the chip must buffer or slow it.
+
 Reset
 -----
 
