@@ -10,14 +10,14 @@ This note gives what the chip needs to place, power, clock, reset, test and
 time them. Ports and their protocol are in the interface specification.
 
 The figures of ``rebinner`` come from release 1.0, that is the layout of
-commit bdd73d3 and its sign-off run ``release_1_0``, which ended SIGNOFF
-PASS. The figures of ``rebinner3`` come from its routed layout ``route-r3-c``
-and the sign-off run ``signoff-r3c`` of that layout. Release 1.1 (commit
-41e05c8, run ``release_1_1``) rebuilt both layouts from a clean checkout equal
-to the byte and gave the same sign-off figures. ``rebinner`` ended SIGNOFF
-PASS there. ``rebinner3`` passed every other check and ended SIGNOFF OPEN on
-its sustained rate of 64.11 cycles per parallel view across a band change,
-where the goal is at most 64, so it is not signed off on that goal.
+commit bdd73d3 and its sign-off run ``release_1_0``. The figures of
+``rebinner3`` come from its routed layout ``route-r3-c`` and the sign-off run
+``signoff-r3c`` of that layout. Release 1.2 (commit f90d07e, run
+``release_1_2``) rebuilt both layouts from a clean checkout, with the same
+DEF to the byte and the same GDS but for its dates, and gave the same
+sign-off figures, and both macros ended SIGNOFF PASS there
+with the release bars passing. The throughput figures below come from that
+run.
 
 Views
 -----

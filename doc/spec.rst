@@ -942,8 +942,9 @@ than 48 cycles. Their mean must also stay within 10% of the cycle model's
 figure for the same blocks, which ``model/make_cases.py`` writes into the case
 as ``rate.hex``. The model is optimistic for falling tables: it gives 56.00
 cycles per view at three lanes where the RTL takes 59.00 in every block, and
-76.50 at two lanes where the RTL takes 77.50. The cause of the three-lane gap
-was not found.
+76.50 at two lanes where the RTL takes 77.50. Both read the same words from
+the banks, so the gap lies in how the lanes fall into step with each other,
+and its cause was not found.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~

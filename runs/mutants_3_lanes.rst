@@ -98,9 +98,12 @@ wrong variant in ``make formal-selftest`` that must fail.
      - pass, 77.50 cycles per view (cycle model 76.50)
 
 The RTL is 5% slower than the cycle model on this band at three lanes, with
-17,484 grant refusals where the model has 12,275 in the single-band trial. On
-a rising table the two agree within 0.5%. The cause was not found, and the
-10% margin covers the gap.
+17,484 grant refusals where the model has 12,275 in the single-band trial. A
+scratch probe on the arbiter's granted requests counted the same bank reads
+as the model, lane by lane (36,298, 36,293 and 36,015), so the held words
+agree and the gap lies in how the lanes fall into step with each other. On a
+rising table the two agree within 0.5%. The cause was not found further, and
+the 10% margin covers the gap.
 
 .. list-table:: Sign-off's draws after the change (``make mutants``, commit 018e584)
    :header-rows: 1

@@ -23,3 +23,5 @@ route-r3-b,ae335c3,3,detailed routing,-0.218,,0.021,,0,,floorplan_3_lanes.rst
 route-r3-c,ae335c3,3,detailed routing,0.206,0.000,0.020,67,0,,floorplan_3_lanes.rst
 release_1_1,41e05c8,2,sign-off (make signoff and --release),0.579,0.000,0.072,8,0,2442240,release_1_1.rst
 release_1_1,41e05c8,3,sign-off (make signoff and --release),0.207,0.000,0.020,67,0,2921860,release_1_1.rst
+release_1_2,f90d07e,2,sign-off (make signoff and --release),0.579,0.000,0.072,8,0,2442240,release_1_2.rst
+release_1_2,f90d07e,3,sign-off (make signoff and --release),0.207,0.000,0.020,67,0,2921860,release_1_2.rst
