@@ -14,7 +14,7 @@ Runs
 
 Every run of the top bench and the lane latency bench passes at both lane
 counts, in Verilator as the sign-off builds it (``make sim-verilator``,
-``make sim-latency``) and in Poppy with four states (``make sim-poppy-all``),
+``make sim-latency``) and in the four-state simulator that ``tools/`` names,
 each with ``LANES=3`` and without. The 12 runs take 6.8 s in Verilator at
 three lanes and 7.3 s at two. The reset run from a random start state
 (``make sim-random-start LANES=3``) passes in both simulators. The lane
