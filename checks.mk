@@ -97,3 +97,44 @@ checks-selftest: $(CHECK_NETLIST)
 	@$(call selftest,views_absent,check-views,fails,cannot read,$(call views_case,good,absent))
 	@if [ -s $(SELFTEST)/wrong ]; then echo "checks-selftest: unexpected results for $$(cat $(SELFTEST)/wrong | xargs)"; exit 1; fi
 	@echo "checks-selftest: every check fails on its bad inputs and passes on its good ones"
+
+# power of the routed layout by unit and class, on the activity and parasitics of a sign-off run
+BREAKDOWN_RUN ?= $(SIGNOFF_OUT)/$(MACRO)
+BREAKDOWN_ACTIVITY ?= $(BREAKDOWN_RUN)/activity/activity.tcl
+BREAKDOWN_DIR ?= $(BUILD)/power_breakdown
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	rm -rf $(BREAKDOWN_DIR) && mkdir -p $(BREAKDOWN_DIR)
+	SIGNOFF_RUN=$(abspath $(BREAKDOWN_RUN)) ACTIVITY=$(abspath $(BREAKDOWN_ACTIVITY)) BREAKDOWN_DIR=$(abspath $(BREAKDOWN_DIR)) \
+		POWER_LIBS="$(POWER_LIBS)" openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl \
+		> $(BREAKDOWN_DIR)/timer.log 2>&1 || { tail -n 5 $(BREAKDOWN_DIR)/timer.log; exit 1; }
+	grep -q '^BREAKDOWN WRITTEN' $(BREAKDOWN_DIR)/timer.log
+	python3 scripts/power_breakdown.py --instances $(BREAKDOWN_DIR)/instances.tsv --gates $(BREAKDOWN_DIR)/gates.tsv \
+		--netlist $(BREAKDOWN_RUN)/layout/final.v --lef $(CELL_LEFS) --report $(BREAKDOWN_RUN)/report.json \
+		--output $(BREAKDOWN_DIR)
+
+# the same breakdown on the workload's activity with every toggle rate halved must miss power_mw
+power-breakdown-selftest:
+	mkdir -p $(BUILD)/power_breakdown_wrong
+	python3 scripts/scale_activity.py --activity $(BREAKDOWN_ACTIVITY) --scale 0.5 \
+		--output $(BUILD)/power_breakdown_wrong/activity.tcl
+	! $(MAKE) --no-print-directory power-breakdown BREAKDOWN_ACTIVITY=$(BUILD)/power_breakdown_wrong/activity.tcl \
+		BREAKDOWN_DIR=$(BUILD)/power_breakdown_wrong/run > $(BUILD)/power_breakdown_wrong/run.log 2>&1
+	grep -q '^FAIL  the breakdown.s total differs from the sign-off.s power_mw' $(BUILD)/power_breakdown_wrong/run.log
+
+# wire from the capture registers through the crossbar to each lane's stage 5, placed or routed
+CROSSBAR_DEF ?= $(EXPORT_DIR)/placed.def
+crossbar-stage5: $(CROSSBAR_DEF) $(FLOW_VARIABLES)
+	mkdir -p $(EXPORT_DIR)
+	set -o pipefail; FLOW_VARIABLES=$(FLOW_VARIABLES) WIRES_DEF=$(CROSSBAR_DEF) $(PNR_RUN) scripts/crossbar_stage5.tcl \
+		| tee $(EXPORT_DIR)/crossbar_stage5_$(notdir $(basename $(CROSSBAR_DEF))).txt
+
+# half-perimeter of each capture register's net to its first loads
+crossbar-wires: $(CROSSBAR_DEF) $(FLOW_VARIABLES)
+	mkdir -p $(EXPORT_DIR)
+	set -o pipefail; FLOW_VARIABLES=$(FLOW_VARIABLES) WIRES_DEF=$(CROSSBAR_DEF) $(PNR_RUN) scripts/crossbar_wires.tcl \
+		| tee $(EXPORT_DIR)/crossbar_wires_$(notdir $(basename $(CROSSBAR_DEF))).txt
+
+.PHONY: crossbar-stage5 crossbar-wires

@@ -50,7 +50,7 @@ picture-small: $(EXPORT_DIR)/routed_small.png
 
 # unit of every cell of the synthesized netlist, for the regions of a macro that has them
 UNIT_MAP = $(if $(wildcard flow/$(MACRO)_regions.tcl),$(SYNTH_DIR)/$(MACRO)_units.txt)
-$(SYNTH_DIR)/$(MACRO)_units.txt: $(SYNTH_DIR)/$(MACRO).v scripts/units.py scripts/netlist.py
+$(SYNTH_DIR)/$(MACRO)_units.txt: $(SYNTH_DIR)/$(MACRO).v scripts/units.py scripts/unit_map.py scripts/netlist.py
 	python3 scripts/units.py --split --netlist $< --lef $(CELL_LEFS) --output $@
 
 # floorplan: the fixed outline, SRAMs, pins, scan swap, grid
@@ -199,11 +199,11 @@ $(EXPORT_DIR)/routed_small.png: $(EXPORT_DIR)/routed.def $(FLOW_VARIABLES) flow/
 	python3 scripts/indexed_png.py --input $(@:.png=_full.png) --output $@
 
 # unit map of the placed netlist, for the regions
-$(EXPORT_DIR)/%_map.txt: $(EXPORT_DIR)/%.v scripts/units.py scripts/netlist.py
+$(EXPORT_DIR)/%_map.txt: $(EXPORT_DIR)/%.v scripts/units.py scripts/unit_map.py scripts/netlist.py
 	python3 scripts/units.py --split --netlist $< --lef $(CELL_LEFS) --output $@
 
 # layout coloured by unit
-$(EXPORT_DIR)/%_units.txt: $(EXPORT_DIR)/%.v scripts/units.py scripts/netlist.py
+$(EXPORT_DIR)/%_units.txt: $(EXPORT_DIR)/%.v scripts/units.py scripts/unit_map.py scripts/netlist.py
 	python3 scripts/units.py $(if $(UNIT_MAP),--split) --netlist $< --lef $(CELL_LEFS) --output $@
 
 # Highlights are drawn only while the GUI runs, so openroad takes -gui on the offscreen platform. Qt writes
