@@ -14,6 +14,8 @@ set groups {
     u_writer_odd  {2 cyan        ""}
     u_arbiter     {4 red         "arbiter and crossbar"}
     u_crossbar    {4 red         ""}
+    u_crossbar_west {4 red       ""}
+    u_crossbar_east {4 red       ""}
     u_generator   {7 blue        "offset generator"}
     u_lane_0      {0 green       "lane 0"}
     u_lane_1      {1 yellow      "lane 1"}
