@@ -44,19 +44,27 @@ cases-check:
 	python3 model/make_cases.py --lanes 3 --output $(BUILD)/cases_3_lanes
 	diff -r tests/cases_3_lanes $(BUILD)/cases_3_lanes
 
-# proofs behind the equivalent mutants of the specification, and the deliberately wrong
-# properties that each proof must fail
+# proofs behind the equivalent mutants of the specification and of the lane's clock gates against
+# release 1.2, and the deliberately wrong properties or copies that each proof must fail
 FORMAL_DIR = $(abspath $(BUILD))/formal
 
 formal:
 	cd formal && sby -f --prefix $(FORMAL_DIR)/write_buffer_fill write_buffer_fill.sby proof
 	cd formal && sby -f --prefix $(FORMAL_DIR)/generator_finish generator_finish.sby proof
 	cd formal && sby -f --prefix $(FORMAL_DIR)/ready_flag ready_flag.sby proof
+	cd formal && sby -f --prefix $(FORMAL_DIR)/output_queue_gates output_queue_gates.sby proof
+	cd formal && sby -f --prefix $(FORMAL_DIR)/ray_queue_gates ray_queue_gates.sby proof
+	cd formal && sby -f --prefix $(FORMAL_DIR)/lane_view_gates lane_view_gates.sby proof proof_3_lanes
+	cd formal && sby -f --prefix $(FORMAL_DIR)/lane_gates lane_gates.sby proof proof_3_lanes
 
 formal-selftest:
 	cd formal && sby -f --prefix $(FORMAL_DIR)/write_buffer_fill write_buffer_fill.sby reversed
 	cd formal && sby -f --prefix $(FORMAL_DIR)/generator_finish generator_finish.sby reach
 	cd formal && sby -f --prefix $(FORMAL_DIR)/ready_flag ready_flag.sby every_pop
+	cd formal && sby -f --prefix $(FORMAL_DIR)/output_queue_gates output_queue_gates.sby delayed
+	cd formal && sby -f --prefix $(FORMAL_DIR)/ray_queue_gates ray_queue_gates.sby changed
+	cd formal && sby -f --prefix $(FORMAL_DIR)/lane_view_gates lane_view_gates.sby changed
+	cd formal && sby -f --prefix $(FORMAL_DIR)/lane_gates lane_gates.sby changed
 
 # bench on the RTL, as the sign-off runs it
 bench:

@@ -520,8 +520,9 @@ Reset
 ``rst_n`` is active low and synchronous. It is registered once at the top and
 once more in each unit (tree depth 2), so the local reset follows ``rst_n`` by
 two cycles and is as long as the low pulse of ``rst_n``. The local reset opens
-every clock gate, and valid bits, pointers and counters sit on ungated clocks,
-so one cycle of local reset clears every control flop.
+the clock gate of every register that it clears, and valid bits, pointers and
+counters sit on ungated clocks, so one cycle of local reset clears every
+control flop.
 
 The minimum reset is one cycle of ``rst_n`` low. The ports are closed by a
 register: ``s_axis_tready`` and every ``m_axis_tvalid`` are low from the
@@ -598,12 +599,62 @@ each layout (``make routed-stage-slack``).
 
 Clock gates (``sg13g2_slgcp_1`` behind the wrapper
 ``clock_gate``) sit on the geometry registers, the write buffer entries, the
-capture register of each bank and each lane's stages 1 to 3. Their test enable
-is ``scan_en``. Every flop is a scan flop in one of 16 chains that are
-stitched by location in the layout. The ports ``scan_in[15:0]`` and
-``scan_out[15:0]`` are declared in the RTL, where ``scan_out`` is driven low.
-The SRAMs are not scanned. Their BIST inputs are tied off and ``A_DLY`` is
-tied high.
+capture register of each bank and, in each lane, on the issue register and
+stages 1 and 2 (the front gate, enabled by ``advance | reset``), the held words
+and the registers of the table below. Their test enable is ``scan_en``. Each
+of the lane's gates in the table is enabled exactly when its register loaded
+in release 1.2, so every register holds the same values as there. None of
+them has a reset, and reset is not in their enables. The output queue head is
+loaded whenever it is free, also with stage 6 empty, because a beat can wait
+in the entries after TREADY falls. The base and the view context were clocked
+by the front gate, so their enables carry its condition as well.
+
+.. list-table:: Clock gates of each lane
+   :header-rows: 1
+
+   * - registers
+     - unit
+     - bits
+     - enable
+   * - ``stage7_head_data``, ``stage7_head_user``
+     - ``output_queue``
+     - 83
+     - ``!stage7_head_valid | ready``
+   * - ``stage7_entry_data``, ``_user``, ``_last`` of each of the 5 entries
+     - ``output_queue``
+     - 84 each
+     - ``store`` and ``write_pointer`` at the entry
+   * - ``entry`` of each of the 16 queue entries
+     - ``ray_queue``
+     - 20 each
+     - ``push`` and ``write_pointer`` at the entry
+   * - ``next_base``
+     - ``lane_view``
+     - 25
+     - ``(advance | reset) & (band_start | take_ready)``
+   * - ``stage1_view_base``, ``stage1_low_limit``, ``stage1_low_limit_next``,
+       ``stage1_high_limit``, ``stage1_high_limit_next``,
+       ``stage1_view_index``, ``stage1_view_need``
+     - ``lane_view``
+     - 112
+     - ``(advance | reset) & take_ready``
+   * - ``next_low``, ``next_high``
+     - ``lane_view``
+     - 30
+     - ``compute_step == 1``
+   * - ``next_need``, ``next_empty``
+     - ``lane_view``
+     - 15
+     - ``compute_step == 2``
+
+The lane's other registers stay on their clocks. Stages 3 to 6 and the held
+view and channel load in most cycles while rays flow, ``need_view`` loads in
+most cycles of a band, and the rest are control flops.
+
+Every flop is a scan flop in one of 16 chains that are stitched by location in
+the layout. The ports ``scan_in[15:0]`` and ``scan_out[15:0]`` are declared in
+the RTL, where ``scan_out`` is driven low. The SRAMs are not scanned. Their
+BIST inputs are tied off and ``A_DLY`` is tied high.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -1053,3 +1104,46 @@ lane grants, the writer's commit pointer and switch request, the band
 register behind ``parallel_views``, the queue-full and finished outputs of
 lanes 0 and 1, and the two window terms of the flag are left free, which only
 adds behaviour.
+
+Lane clock gates
+~~~~~~~~~~~~~~~~
+
+The gates of the table in Clocking and test came after release 1.2 (commit
+f90d07e). ``make formal`` proves that ``output_queue``, ``ray_queue``,
+``lane_view`` and ``lane`` keep the ports of their release 1.2 versions, which
+``formal/release_1_2`` holds unchanged and the scripts rename. Each proof
+places the two versions side by side on the same inputs with ``scan_en`` low,
+powers both up in the same state, resets them in the first cycle and leaves
+every input free after that. It asserts that every port and every register of
+the two versions are equal, which makes the claim inductive, and proves it by
+k-induction at depth 4 (two clock cycles), one step for each half period and
+each gate modelled as its latch and AND gate.
+
+``lane_view`` has lost its ``front_clk`` input, so its release 1.2 version
+takes that clock from a model of the lane's front gate, enabled by ``advance |
+reset`` as in ``lane``. In the proof of ``lane`` the gated copy's logic reads
+the release copy's registers, so the two copies share their multipliers. Its
+own registers are still asserted equal to the release copy's in every step,
+so the first load that differs fails the proof. With two separate copies the
+solver had not decided the first clock edge after 30 minutes. ``lane_view``
+and ``lane`` are proved at the parameters of lane 0 of ``rebinner`` and of
+lane 2 of ``rebinner3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - module
+     - wrong copy of ``make formal-selftest``, which must fail
+   * - ``output_queue_gates``
+     - ``output_queue``
+     - ``delayed``: the gated queue sees TREADY one cycle late
+   * - ``ray_queue_gates``
+     - ``ray_queue``
+     - ``changed``: bit 0 of ``push_offset`` inverted for the gated queue
+   * - ``lane_view_gates``
+     - ``lane_view``
+     - ``changed``: bit 0 of ``start`` inverted for the gated copy
+   * - ``lane_gates``
+     - ``lane``
+     - ``changed``: bit 0 of ``start`` inverted for the gated copy

@@ -141,6 +141,7 @@ module lane #(
     ray_queue u_queue (
         .clk(clk),
         .reset(reset),
+        .scan_en(scan_en),
         .push(push),
         .push_offset(push_offset),
         .pop(pop),
@@ -154,8 +155,8 @@ module lane #(
         .LANE_INDEX(LANE_INDEX)
     ) u_view (
         .clk(clk),
-        .front_clk(front_clk),
         .reset(reset),
+        .scan_en(scan_en),
         .fan_views(fan_views),
         .parallel_views(parallel_views),
         .start(start),
@@ -360,6 +361,7 @@ module lane #(
     output_queue u_output (
         .clk(clk),
         .reset(reset),
+        .scan_en(scan_en),
         .credit_take(stage2_valid & grant),
         .write(stage6_valid),
         .write_data(result),

@@ -3,8 +3,8 @@ module lane_view #(
     parameter LANE_INDEX = 0
 ) (
     input             clk,
-    input             front_clk,
     input             reset,
+    input             scan_en,
     input      [11:0] fan_views,
     input      [11:0] parallel_views,
     input      [24:0] start,
@@ -77,6 +77,10 @@ module lane_view #(
     wire [13:0] commit_offset;
     wire        high_committed;
     wire        idle;
+    wire        base_clk;
+    wire        window_clk;
+    wire        need_clk;
+    wire        context_clk;
 
     // ray 0 of the next view moves from the issue register into stage 1
     assign take_ready = issue_valid & (issue_ray == 7'd0);
@@ -110,12 +114,16 @@ module lane_view #(
         end
     end
 
-    // base and view context follow the stage 1 clock to keep them off the stall net
-    always @(posedge front_clk) begin
-        if (band_start)
-            next_base <= first_base;
-        else if (take_ready)
-            next_base <= next_base + base_stride;
+    // base and view context load only while the front gate is open, so their gates take its enable too
+    clock_gate u_base_gate (
+        .clk(clk),
+        .enable((advance | reset) & (band_start | take_ready)),
+        .test_enable(scan_en),
+        .gated_clk(base_clk)
+    );
+
+    always @(posedge base_clk) begin
+        next_base <= band_start ? first_base : next_base + base_stride;
     end
 
     // window of the next view, two cycles after it is known
@@ -128,15 +136,28 @@ module lane_view #(
     // a view past the band's end needs nothing beyond the next band's view 0
     assign need_low = next_low > {3'd0, fan_views} ? fan_views : next_low[11:0];
 
-    always @(posedge clk) begin
-        if (compute_step == 2'd1) begin
-            next_low <= low_unclamped[14] ? 15'd0 : low_unclamped;
-            next_high <= $signed(high_unclamped) > $signed(last_view) ? last_view : high_unclamped;
-        end
-        if (compute_step == 2'd2) begin
-            next_need <= base_number + {2'd0, need_low};
-            next_empty <= $signed(next_low) > $signed(next_high);
-        end
+    clock_gate u_window_gate (
+        .clk(clk),
+        .enable(compute_step == 2'd1),
+        .test_enable(scan_en),
+        .gated_clk(window_clk)
+    );
+
+    always @(posedge window_clk) begin
+        next_low <= low_unclamped[14] ? 15'd0 : low_unclamped;
+        next_high <= $signed(high_unclamped) > $signed(last_view) ? last_view : high_unclamped;
+    end
+
+    clock_gate u_need_gate (
+        .clk(clk),
+        .enable(compute_step == 2'd2),
+        .test_enable(scan_en),
+        .gated_clk(need_clk)
+    );
+
+    always @(posedge need_clk) begin
+        next_need <= base_number + {2'd0, need_low};
+        next_empty <= $signed(next_low) > $signed(next_high);
     end
 
     always @(posedge clk) begin
@@ -176,16 +197,21 @@ module lane_view #(
     assign low_limit = base_integer - next_low;
     assign high_limit = base_integer - next_high - 15'd1;
 
-    always @(posedge front_clk) begin
-        if (take_ready) begin
-            stage1_view_base <= {next_base[24], next_base} + slot_offset;
-            stage1_low_limit <= low_limit;
-            stage1_low_limit_next <= low_limit + 15'd1;
-            stage1_high_limit <= high_limit;
-            stage1_high_limit_next <= high_limit + 15'd1;
-            stage1_view_index <= next_index;
-            stage1_view_need <= next_need;
-        end
+    clock_gate u_context_gate (
+        .clk(clk),
+        .enable((advance | reset) & take_ready),
+        .test_enable(scan_en),
+        .gated_clk(context_clk)
+    );
+
+    always @(posedge context_clk) begin
+        stage1_view_base <= {next_base[24], next_base} + slot_offset;
+        stage1_low_limit <= low_limit;
+        stage1_low_limit_next <= low_limit + 15'd1;
+        stage1_high_limit <= high_limit;
+        stage1_high_limit_next <= high_limit + 15'd1;
+        stage1_view_index <= next_index;
+        stage1_view_need <= next_need;
     end
 
     // band progress and the oldest view still read

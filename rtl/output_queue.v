@@ -1,6 +1,7 @@
 module output_queue (
     input         clk,
     input         reset,
+    input         scan_en,
     input         credit_take,
     input         write,
     input  [63:0] write_data,
@@ -21,9 +22,6 @@ module output_queue (
     reg [18:0] stage7_head_user;
     reg        stage7_head_last;
     reg        stage7_head_valid;
-    reg [63:0] stage7_entry_data [0:DEPTH-2];
-    reg [18:0] stage7_entry_user [0:DEPTH-2];
-    reg        stage7_entry_last [0:DEPTH-2];
     reg [2:0]  write_pointer;
     reg [2:0]  read_pointer;
     reg [2:0]  waiting;
@@ -40,8 +38,13 @@ module output_queue (
     wire       store;
     wire       take;
     wire [2:0] credits_kept;
+    wire       head_clk;
+    wire [63:0] entry_data [0:DEPTH-2];
+    wire [18:0] entry_user [0:DEPTH-2];
+    wire        entry_last [0:DEPTH-2];
 
     integer    index;
+    genvar     slot;
 
     // The head drives the port and counts as one of the entries. A beat goes to the entries
     // unless the whole queue is empty, so TREADY only enables the head and steps the read pointer.
@@ -53,25 +56,31 @@ module output_queue (
 
     // oldest entry
     always @* begin
-        oldest_data = stage7_entry_data[0];
-        oldest_user = stage7_entry_user[0];
-        oldest_last = stage7_entry_last[0];
+        oldest_data = entry_data[0];
+        oldest_user = entry_user[0];
+        oldest_last = entry_last[0];
         for (index = 1; index < DEPTH - 1; index = index + 1) begin
             if (read_pointer == index[2:0]) begin
-                oldest_data = stage7_entry_data[index];
-                oldest_user = stage7_entry_user[index];
-                oldest_last = stage7_entry_last[index];
+                oldest_data = entry_data[index];
+                oldest_user = entry_user[index];
+                oldest_last = entry_last[index];
             end
         end
     end
 
-    // with no entry waiting the head loads the beat straight from the write, also one that is
-    // stored and taken in the same cycle
-    always @(posedge clk) begin
-        if (head_free) begin
-            stage7_head_data <= stored ? oldest_data : write_data;
-            stage7_head_user <= stored ? oldest_user : write_user;
-        end
+    // With no entry waiting the head loads the beat straight from the write, also one that is
+    // stored and taken in the same cycle. The gate opens whenever the head is free, with or
+    // without a beat in stage 6, because a beat can wait in the entries.
+    clock_gate u_head_gate (
+        .clk(clk),
+        .enable(head_free),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        stage7_head_data <= stored ? oldest_data : write_data;
+        stage7_head_user <= stored ? oldest_user : write_user;
     end
 
     // TLAST is a control output: it is cleared by reset and loaded only with a beat, because the
@@ -83,13 +92,34 @@ module output_queue (
             stage7_head_last <= stored ? oldest_last : write & write_last;
     end
 
-    always @(posedge clk) begin
-        if (store) begin
-            stage7_entry_data[write_pointer] <= write_data;
-            stage7_entry_user[write_pointer] <= write_user;
-            stage7_entry_last[write_pointer] <= write_last;
+    // entries
+    generate
+        for (slot = 0; slot < DEPTH - 1; slot = slot + 1) begin : entries
+            localparam [2:0] SLOT = slot;
+
+            wire       entry_clk;
+            reg [63:0] stage7_entry_data;
+            reg [18:0] stage7_entry_user;
+            reg        stage7_entry_last;
+
+            clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(store & (write_pointer == SLOT)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                stage7_entry_data <= write_data;
+                stage7_entry_user <= write_user;
+                stage7_entry_last <= write_last;
+            end
+
+            assign entry_data[slot] = stage7_entry_data;
+            assign entry_user[slot] = stage7_entry_user;
+            assign entry_last[slot] = stage7_entry_last;
         end
-    end
+    endgenerate
 
     // pointers and valid
     always @(posedge clk) begin

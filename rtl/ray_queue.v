@@ -1,6 +1,7 @@
 module ray_queue (
     input         clk,
     input         reset,
+    input         scan_en,
     input         push,
     input  [19:0] push_offset,
     input         pop,
@@ -9,16 +10,36 @@ module ray_queue (
     output        full
 );
 
-    reg [19:0] entry [0:15];
-    reg [3:0]  write_pointer;
-    reg [3:0]  read_pointer;
-    reg [4:0]  count;
-    reg        full_flag;
+    wire [19:0] offset [0:15];
+    reg  [3:0]  write_pointer;
+    reg  [3:0]  read_pointer;
+    reg  [4:0]  count;
+    reg         full_flag;
 
-    always @(posedge clk) begin
-        if (push)
-            entry[write_pointer] <= push_offset;
-    end
+    genvar      slot;
+
+    // entries
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : entries
+            localparam [3:0] SLOT = slot;
+
+            wire        entry_clk;
+            reg  [19:0] entry;
+
+            clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(push & (write_pointer == SLOT)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= push_offset;
+            end
+
+            assign offset[slot] = entry;
+        end
+    endgenerate
 
     // full is raised one entry early so that it never waits for the pop
     always @(posedge clk) begin
@@ -37,7 +58,7 @@ module ray_queue (
         end
     end
 
-    assign head_offset = entry[read_pointer];
+    assign head_offset = offset[read_pointer];
     assign empty = count == 5'd0;
     assign full = full_flag;
 
