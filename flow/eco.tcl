@@ -9,6 +9,20 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
+# The hand-off models count an output's budget from the earliest clock sink, the SRAM clocks that lead
+# the tree, not from the mean, so repair holds the outputs to that stricter budget at the slow corner.
+set mean [mean_clock_arrival core_clk slow]
+set earliest $mean
+foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "INF" && $arrival ne "" && $arrival < $earliest} {
+        set earliest $arrival
+    }
+}
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -max [expr {3.6 + $mean - $earliest}] [all_outputs]
+puts [format "eco: outputs held from the earliest clock sink, %.3f ns before the mean" [expr {$mean - $earliest}]]
+
 proc worst_slack {kind} {
     get_property [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0] slack
 }
