@@ -97,7 +97,8 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set start [expr {$area / $core_area}]
-check {abs($start - 0.62) <= 0.02} [format "utilization %.1f%% as placement starts, %d tie cells aside" [expr {100 * $start}] $ties]
+# The outlines were sized at 62% for the RTL of release 1.0 and stay fixed, so a later RTL may start lower.
+check {$start <= 0.64} [format "utilization %.1f%% as placement starts, %d tie cells aside (at most 64%%)" [expr {100 * $start}] $ties]
 puts [format "note  utilization %.1f%% with the scan flops" [expr {100 * $scanned / $core_area}]]
 
 set area 0.0
