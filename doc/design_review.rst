@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits and mode changes, and the timing and area budgets.
 A second reading of the plan against the requirements added cases 13 to 16,
 and a review of the three-lane derivative ``rebinner3`` against the plan, the
-requirements and the released two-lane block added cases 17 to 21.
+requirements and the released two-lane block added cases 17 to 21. Cases 24
+to 28 belong to the power and crossbar recovery of release 1.3.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow.
@@ -233,3 +234,57 @@ and the test or run that covers it. Run names are those of the testbench
        cycles of the whole workload.
      - ``workload`` run; ``make rate-stall`` with the input port shut for 64
        cycles
+   * - 24
+     - A clock gate enabled by its stage's valid loses output queue beats
+       after a TREADY drop, because a beat can wait in the entries with
+       stage 6 empty, and keeps the old band's base at a band switch, when
+       ``next_base`` loads with no ray in the lane.
+     - serious
+     - Every new gate is enabled exactly by its register's load condition of
+       release 1.2, never by a stage valid. A head enable by stage 6 valid
+       and a ``next_base`` enable without ``band_start`` were each seen to
+       fail the bench.
+     - ``tready_drop`` and ``two_bands`` at both lane counts; the proofs of
+       ``output_queue``, ``ray_queue``, ``lane_view``, ``lane`` and
+       ``ring_writer`` against release 1.2 (``make formal``)
+   * - 25
+     - The planned lane gating alone is worth at most about 11 mW of the
+       22.9 mW that ``rebinner3`` must shed, and every pop of a shifting write
+       buffer reloads each valid entry, up to 38 of them.
+     - serious
+     - The write buffers became pointer FIFOs with a registered head, each
+       word written once, and their data pins are held at zero outside their
+       view parity. The lanes' lightly loaded registers took gates.
+     - the power breakdown of release 1.2 and of release 1.3 (run record
+       ``power_recovery``)
+   * - 26
+     - The centre band's units fill about 91% of what the placement density
+       allows there, and slot multiplexers at the band's edges draw every
+       capture word of the top and bottom channels into the same vertical
+       tracks, so the routing demand converges where the band is fullest.
+     - moderate
+     - The knot tables and the offset generator leave the lanes' part of the
+       band for its north end. Slot multiplexer strips were tried and
+       dropped, since each raised the overflow.
+     - global route overflow of each placed trial and its congestion map
+       (run record ``power_recovery``)
+   * - 27
+     - The crossbar figure stops at the first loads of each capture
+       register, so a layout that moves the slot multiplexers towards the
+       channels can shorten it while the wire to stage 5 grows.
+     - moderate
+     - Each layout also reports the wire from the capture and select
+       registers through the crossbar to each lane's stage 5, and the
+       routed stage 5 slack.
+     - ``make crossbar-stage5`` placed and routed; ``make
+       routed-stage-slack``
+   * - 28
+     - ``rebinner`` is moved by the shared RTL and could be held only to
+       release 1.2's margins, which were chance, rather than to its
+       specification.
+     - moderate
+     - ``rebinner`` is signed off against its specification and locked goals
+       from the same checkout, with at most 183.0 mW, and its other figures
+       are recorded before and after.
+     - ``rebinner``'s sign-off and its before-and-after table (run record
+       ``release_1_3``)
