@@ -213,6 +213,10 @@ def edges():
     stream.configure(reference(fan_views=30, parallel_views=31))
     stream.band()
 
+    # windows wholly before view 0 for the first seven views, which every lane must pass without a wait
+    stream.configure(reference(fan_views=12, parallel_views=14, ratio=0, start=fixed(-8.0)))
+    stream.band()
+
     # view -1 at half weight
     stream.configure(reference(fan_views=12, parallel_views=13, ratio=0, start=fixed(-0.5)))
     stream.band()
