@@ -40,6 +40,9 @@ module ring_writer #(
     localparam RING = 16 * LANES;
     localparam DEPTH = WRITE_DEPTH;
     localparam COUNT_BITS = $clog2(WRITE_DEPTH + 1);
+    localparam STORE = WRITE_DEPTH - 1;
+    localparam POINTER_BITS = $clog2(STORE);
+    localparam [POINTER_BITS-1:0] LAST_ENTRY = STORE - 1;
     localparam integer GROUP_LIMIT = GROUPS - 1;
     localparam [13:0] RING_VIEWS = RING[13:0];
     localparam [13:0] HALF_RANGE = 14'd8192;
@@ -85,9 +88,9 @@ module ring_writer #(
     reg  [3:0]             high_next;
     reg  [3:0]             above_low_next;
     wire                   priority_next;
-    wire [4*DEPTH*64-1:0]  entry_data;
-    wire [4*DEPTH*9-1:0]   entry_address;
-    wire [4*DEPTH*2-1:0]   entry_index;
+    wire [4*64-1:0]        head_data;
+    wire [4*9-1:0]         head_address;
+    wire [4*2-1:0]         head_index;
     wire [3:0]             pop;
     wire [3:0]             push;
     wire [3:0]             direct;
@@ -171,8 +174,8 @@ module ring_writer #(
 
             // candidates are kept as registers so that only the take waits for the lanes
             assign write_ready[bank] = head_here || incoming_here;
-            assign write_address[9*bank +: 9] = head_here ? entry_address[9*HEAD +: 9] : incoming_address;
-            assign write_data[64*bank +: 64] = head_here ? entry_data[64*HEAD +: 64] : incoming_data[64*PARITY +: 64];
+            assign write_address[9*bank +: 9] = head_here ? head_address[9*BUFFER +: 9] : incoming_address;
+            assign write_data[64*bank +: 64] = head_here ? head_data[64*BUFFER +: 64] : incoming_data[64*PARITY +: 64];
 
             assign bank_pop[bank] = head_here && write_take[bank];
             assign bank_direct[bank] = incoming_here && write_take[bank];
@@ -217,16 +220,29 @@ module ring_writer #(
             localparam [0:0] VIEW_PARITY = BUFFER_VIEW[0];
             localparam BASE = buffer * DEPTH;
 
-            wire [DEPTH-1:0] valid;
-            wire [BANKS/4-1:0] bank_pops;
-            wire [BANKS/4-1:0] bank_directs;
+            wire [DEPTH-1:0]        valid;
+            wire [BANKS/4-1:0]      bank_pops;
+            wire [BANKS/4-1:0]      bank_directs;
+            wire                    head_load;
+            wire                    head_from_store;
+            wire                    store;
+            wire                    advance;
+            wire                    head_clk;
+            wire [63:0]             word_data;
+            wire [8:0]              word_address;
+            wire [1:0]              word_index;
+            wire [63:0]             next_data;
+            wire [8:0]              next_address;
+            wire [1:0]              next_index;
+            reg  [63:0]             front_data;
+            reg  [8:0]              front_address;
+            reg  [1:0]              front_index;
+            reg  [POINTER_BITS-1:0] read_at;
+            reg  [POINTER_BITS-1:0] write_at;
+            wire [74:0]             ring [0:STORE-1];
+            wire [74:0]             oldest;
 
             assign valid = buffer_valid[BASE +: DEPTH];
-
-            // index of the word at the head after this cycle, as entry 0 loads it
-            assign head_index_next[2*buffer +: 2] = !(pop[buffer] ? valid[0] : (push[buffer] && !valid[0])) ? entry_index[2*BASE +: 2]
-                                                  : !(valid[0] && valid[1]) ? incoming_group[2:1]
-                                                  : entry_index[2*(BASE+1) +: 2];
 
             for (member = 0; member < BANKS / 4; member = member + 1) begin : bank_of_buffer
                 assign bank_pops[member] = bank_pop[4*member+buffer];
@@ -237,57 +253,81 @@ module ring_writer #(
             assign direct[buffer] = |bank_directs;
             assign push[buffer] = incoming_valid && incoming_group[0] == VIEW_PARITY && !direct[buffer];
 
-            // entries shift towards the head, a new word lands behind the last valid one
-            for (entry = 0; entry < DEPTH; entry = entry + 1) begin : slot
-                wire        first_free;
-                wire        load;
-                wire        entry_clk;
-                wire [63:0] next_data;
-                wire [8:0]  next_address;
-                wire [1:0]  next_index;
-                reg  [63:0] data;
-                reg  [8:0]  address;
-                reg  [1:0]  index;
+            // The ring's entries take their data pins straight from the incoming word, so the word is held
+            // at zero outside this buffer's view parity to keep those pins still for the other buffer.
+            assign word_data = incoming_data[64*PARITY +: 64] & {64{incoming_valid && incoming_group[0] == VIEW_PARITY}};
+            assign word_address = incoming_address;
+            assign word_index = incoming_group[2:1];
 
-                if (entry == 0) begin : head
-                    assign first_free = !valid[0];
-                end else begin : body
-                    assign first_free = !valid[entry] && valid[entry-1];
+            // Entry 0 is a register of its own, which the write ports read. Its source is picked by
+            // entry 1 alone and not by the pop, to keep the ring's read multiplexer off the grant path.
+            assign head_load = pop[buffer] ? valid[0] : (push[buffer] && !valid[0]);
+            assign head_from_store = valid[0] && valid[1];
+            assign oldest = ring[read_at];
+            assign next_data = head_from_store ? oldest[63:0] : word_data;
+            assign next_address = head_from_store ? oldest[72:64] : word_address;
+            assign next_index = head_from_store ? oldest[74:73] : word_index;
+
+            // index of the head after this cycle
+            assign head_index_next[2*buffer +: 2] = head_load ? next_index : front_index;
+
+            clock_gate u_head_gate (
+                .clk(clk),
+                .enable(reset || head_load),
+                .test_enable(scan_en),
+                .gated_clk(head_clk)
+            );
+
+            always @(posedge head_clk) begin
+                front_data <= next_data;
+                front_address <= next_address;
+                front_index <= next_index;
+            end
+
+            assign head_data[64*buffer +: 64] = front_data;
+            assign head_address[9*buffer +: 9] = front_address;
+            assign head_index[2*buffer +: 2] = front_index;
+
+            // Entries 1 and up lie in a ring that starts at read_at. A push into a full buffer without a
+            // pop is dropped and leaves the ring as it was.
+            assign store = push[buffer] && valid[0] && (pop[buffer] ? valid[1] : !valid[DEPTH-1]);
+            assign advance = pop[buffer] && valid[1];
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    read_at <= {POINTER_BITS{1'b0}};
+                    write_at <= {POINTER_BITS{1'b0}};
+                end else begin
+                    if (advance)
+                        read_at <= read_at == LAST_ENTRY ? {POINTER_BITS{1'b0}} : read_at + 1'b1;
+                    if (store)
+                        write_at <= write_at == LAST_ENTRY ? {POINTER_BITS{1'b0}} : write_at + 1'b1;
                 end
+            end
 
-                if (entry == DEPTH - 1) begin : tail
-                    assign next_data = incoming_data[64*PARITY +: 64];
-                    assign next_address = incoming_address;
-                    assign next_index = incoming_group[2:1];
-                end else begin : inner
-                    wire from_incoming;
+            // storage, each word written once
+            for (entry = 0; entry < STORE; entry = entry + 1) begin : slot
+                localparam [POINTER_BITS-1:0] POSITION = entry;
 
-                    // an empty entry only loads on a push and the last used one only on a pop,
-                    // so the select needs no pop and the wide mux stays off the grant path
-                    assign from_incoming = !(valid[entry] && valid[entry+1]);
-                    assign next_data = from_incoming ? incoming_data[64*PARITY +: 64] : entry_data[64*(BASE+entry+1) +: 64];
-                    assign next_address = from_incoming ? incoming_address : entry_address[9*(BASE+entry+1) +: 9];
-                    assign next_index = from_incoming ? incoming_group[2:1] : entry_index[2*(BASE+entry+1) +: 2];
-                end
-
-                assign load = pop[buffer] ? valid[entry] : (push[buffer] && first_free);
+                wire       entry_clk;
+                reg [63:0] data;
+                reg [8:0]  address;
+                reg [1:0]  index;
 
                 clock_gate u_gate (
                     .clk(clk),
-                    .enable(reset || load),
+                    .enable(reset || (store && write_at == POSITION)),
                     .test_enable(scan_en),
                     .gated_clk(entry_clk)
                 );
 
                 always @(posedge entry_clk) begin
-                    data <= next_data;
-                    address <= next_address;
-                    index <= next_index;
+                    data <= word_data;
+                    address <= word_address;
+                    index <= word_index;
                 end
 
-                assign entry_data[64*(BASE+entry) +: 64] = data;
-                assign entry_address[9*(BASE+entry) +: 9] = address;
-                assign entry_index[2*(BASE+entry) +: 2] = index;
+                assign ring[entry] = {index, address, data};
             end
         end
     endgenerate
@@ -334,8 +374,8 @@ module ring_writer #(
             localparam [0:0] VIEW_PARITY = HEAD_VIEW[0];
 
             assign head_match[head] = buffer_valid[head*DEPTH]
-                && entry_address[9*head*DEPTH+6 +: 3] == commit_row
-                && {entry_index[2*head*DEPTH +: 2], VIEW_PARITY} == commit_group;
+                && head_address[9*head+6 +: 3] == commit_row
+                && {head_index[2*head +: 2], VIEW_PARITY} == commit_group;
         end
     endgenerate
 
