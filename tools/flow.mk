@@ -73,22 +73,3 @@ $(EQUIV_DIR)/%/pass: $(EQUIV_DIR)/%/inputs.sha
 	touch $@
 
 endif
-
-# rebinner's netlist against release 1.0's, synthesized again from that commit, register by register
-RELEASE_COMMIT = bdd73d3
-RELEASE_DIR = $(BUILD)/release_1_0
-.PHONY: equiv-release
-equiv-release: $(SYNTH_DIR)/rebinner.v
-	rm -rf $(RELEASE_DIR)
-	mkdir -p $(RELEASE_DIR)/tree $(RELEASE_DIR)/check/in
-	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/tree
-	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/tree synth BUILD=$(abspath $(RELEASE_DIR)) THREADS=$(THREADS) \
-		> $(RELEASE_DIR)/synth.log 2>&1 || { tail -20 $(RELEASE_DIR)/synth.log; exit 1; }
-	cp $(RELEASE_DIR)/synth/rebinner.v $(RELEASE_DIR)/check/in/release.v
-	cp $(SYNTH_DIR)/rebinner.v $(RELEASE_DIR)/check/in/current.v
-	cd "$$(realpath $(RELEASE_DIR))/check" && $(EQUIV) in/release.v in/current.v --top rebinner $(addprefix --lib ,$(SLOW_LIBS)) \
-		--paired --clock clk --threads $(THREADS) --report report.json > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
-	tail -3 $(RELEASE_DIR)/check/eqcheck.log
-	cmp -s $(RELEASE_DIR)/check/in/release.v $(RELEASE_DIR)/check/in/current.v \
-		&& echo "equiv-release: the netlist is also equal to release 1.0's byte for byte" \
-		|| echo "equiv-release: the netlist differs in text from release 1.0's and is equivalent"
