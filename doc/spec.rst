@@ -315,6 +315,18 @@ one after the other. The marks are 10 words apart, so a priority window
 drains at most 11 words and a lane held back by it waits at most about 14
 cycles, within its 16-ray queue.
 
+Each FIFO keeps its oldest word in a head register, which its banks' write
+ports read, and the other words in a ring of ``WRITE_DEPTH - 1`` entries,
+each written once at the write pointer behind a clock gate of its own. A pop
+loads the head from the ring's entry at the read pointer, or from the
+incoming word when the FIFO holds one word or none, so the ring's wide read
+multiplexer lies ahead of the head register and off the path to the SRAM
+pins. The fill is kept as a run of valid bits from the head, which sets the
+marks. The entries take their data pins straight from the incoming word,
+which is held at zero outside the FIFO's view parity, so that the other
+FIFO's entries see no change. Until release 1.2 the entries shifted towards
+the head, and every pop reloaded each valid entry.
+
 A fan view is committed once its last word is in its bank. Views commit in
 global order. The writer starts a new view only when the slot that it
 overwrites holds a view that no lane can still need. A lane needs every view
@@ -912,6 +924,56 @@ leaves out the 39 cycles that take those beats, so it is 23,040 / 360 = 64.00
 cycles per view, and the goal of at most 64 is met exactly at the input's
 rate. Counted with them the span gives 64.11, as the cycle model does.
 
+Power and crossbar
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3 ``rebinner3`` is held to the targets below, each measured on
+a routed layout, by the sign-off or by the project's scripts. The outline, the
+function and the workload stay as in release 1.2, so the power before and
+after comes from the same activity. A target that is missed stays open in
+``signoff/pending`` under a project key, with its best figure and cause.
+
+.. list-table:: Targets of rebinner3 from release 1.3
+   :header-rows: 1
+
+   * - item
+     - target
+     - measured by
+   * - workload power (``power_mw``)
+     - at most 205 mW
+     - the sign-off's power check
+   * - global route overflow
+     - 0 tracks before detailed routing
+     - the router's congestion report
+   * - capture register nets to their first loads, placed
+     - longest at most 1,900 um, mean at most 1,241 um
+     - ``make crossbar-wires``
+   * - wire from the capture and select registers through the crossbar to
+       each lane's stage 5
+     - reported, placed and routed
+     - ``make crossbar-stage5``
+   * - every other target of this specification and every locked goal
+     - met, at both lane counts
+     - the sign-off
+   * - outline
+     - the die of release 1.2, 3072.60 x 2194.72 um
+     - the sign-off's ``die_area_um2``
+   * - ``rebinner``, moved by the shared RTL
+     - its own targets and locked goals, at most 183.0 mW
+     - the sign-off
+
+``make power-breakdown`` splits the power of a routed layout by unit and by
+class, on the activity and parasitics of the sign-off run in
+``build/signoff``, and fails when its total differs from that run's
+``power_mw`` by more than 1%. It also gives the share of registers behind a
+clock gate and each gate's enabled share of the workload's cycles. The
+classes are the registers' clock pins (their internal power with every other
+pin held still), the rest of the registers' internal and leakage power, the
+other cells' internal and leakage power, the nets (each driver's switching
+power), the SRAMs, and the clock buffers and gates with their nets. A cell
+takes its unit as in the unit picture, with the lanes split by stage, and a
+clock buffer or inverter belongs to the clock tree.
+
 Verification
 ------------
 
@@ -1147,3 +1209,30 @@ lane 2 of ``rebinner3``.
    * - ``lane_gates``
      - ``lane``
      - ``changed``: bit 0 of ``start`` inverted for the gated copy
+   * - ``writer_release``
+     - ``ring_writer``
+     - ``high_mark``: the release copy with ``WRITE_HIGH`` one lower
+
+Write buffers against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``writer_release`` proves that the writer with pointer FIFOs keeps the ports
+of its release 1.2 version, which shifted its entries, from reset, with
+``scan_en`` low and every other input free. Besides the ports it asserts that
+the registers outside the write buffers are equal, that a bank offers a head
+only while the head is valid, and that each valid entry of the release copy
+equals the head register or the ring entry that lies that many places after
+the read pointer, with the write pointer one place past the last. With
+``WRITE_DEPTH = 46`` the induction had not finished, so both writers are
+proved with 6 entries and the marks at 4 and 2, at two lanes (task
+``proof``) and at three (``three_lanes``), by k-induction at depth 3. The
+depth of 46 is not proved: the pointer arithmetic is the same at every depth
+that the parameters allow, and the bench runs the full depth at both lane
+counts. Each of the two proofs takes about ten minutes on one core.
+
+The equivalence of ``rebinner``'s netlist with release 1.0's
+(``make equiv-release``) ended with this RTL. What holds the function in its
+place is the bench at both lane counts with its coverage and mutants, the
+sign-off's equivalence of each netlist with the RTL, and the proofs of this
+section and the one before, each against the release 1.2 version of its
+module.
