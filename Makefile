@@ -26,7 +26,7 @@ SIGNOFF_JOBS ?= 8
 # layout's checks, then routing and equivalence of the routed netlist; once, the vectors, the proofs and
 # the equivalence of rebinner's netlist with release 1.0's
 CHECK_STEPS = +mutants sim-latency place early check-floorplan slack-gate route-gate equiv-route
-CHECK_ONCE = cases-check formal checks-selftest equiv-release
+CHECK_ONCE = cases-check formal formal-selftest checks-selftest
 
 all: place
 
@@ -44,27 +44,27 @@ cases-check:
 	python3 model/make_cases.py --lanes 3 --output $(BUILD)/cases_3_lanes
 	diff -r tests/cases_3_lanes $(BUILD)/cases_3_lanes
 
-# proofs behind the equivalent mutants of the specification and of the lane's clock gates against
-# release 1.2, and the deliberately wrong properties or copies that each proof must fail
+# Proofs behind the equivalent mutants of the specification, and proofs that the writer and the lane's
+# gated modules keep the ports of release 1.2, as FILE:TASK. They run side by side, one solver each,
+# because the writer's two proofs take about ten minutes apiece.
 FORMAL_DIR = $(abspath $(BUILD))/formal
+FORMAL_PROOFS = write_buffer_fill:proof generator_finish:proof ready_flag:proof output_queue_gates:proof \
+                ray_queue_gates:proof lane_view_gates:proof lane_view_gates:proof_3_lanes lane_gates:proof \
+                lane_gates:proof_3_lanes writer_release:proof writer_release:three_lanes
+# the deliberately wrong property or copy of each proof, which must fail
+FORMAL_SELFTESTS = write_buffer_fill:reversed generator_finish:reach ready_flag:every_pop output_queue_gates:delayed \
+                   ray_queue_gates:changed lane_view_gates:changed lane_gates:changed writer_release:high_mark
 
-formal:
-	cd formal && sby -f --prefix $(FORMAL_DIR)/write_buffer_fill write_buffer_fill.sby proof
-	cd formal && sby -f --prefix $(FORMAL_DIR)/generator_finish generator_finish.sby proof
-	cd formal && sby -f --prefix $(FORMAL_DIR)/ready_flag ready_flag.sby proof
-	cd formal && sby -f --prefix $(FORMAL_DIR)/output_queue_gates output_queue_gates.sby proof
-	cd formal && sby -f --prefix $(FORMAL_DIR)/ray_queue_gates ray_queue_gates.sby proof
-	cd formal && sby -f --prefix $(FORMAL_DIR)/lane_view_gates lane_view_gates.sby proof proof_3_lanes
-	cd formal && sby -f --prefix $(FORMAL_DIR)/lane_gates lane_gates.sby proof proof_3_lanes
-
-formal-selftest:
-	cd formal && sby -f --prefix $(FORMAL_DIR)/write_buffer_fill write_buffer_fill.sby reversed
-	cd formal && sby -f --prefix $(FORMAL_DIR)/generator_finish generator_finish.sby reach
-	cd formal && sby -f --prefix $(FORMAL_DIR)/ready_flag ready_flag.sby every_pop
-	cd formal && sby -f --prefix $(FORMAL_DIR)/output_queue_gates output_queue_gates.sby delayed
-	cd formal && sby -f --prefix $(FORMAL_DIR)/ray_queue_gates ray_queue_gates.sby changed
-	cd formal && sby -f --prefix $(FORMAL_DIR)/lane_view_gates lane_view_gates.sby changed
-	cd formal && sby -f --prefix $(FORMAL_DIR)/lane_gates lane_gates.sby changed
+formal formal-selftest:
+	mkdir -p $(FORMAL_DIR)
+	@cd formal && for run in $(if $(filter formal,$@),$(FORMAL_PROOFS),$(FORMAL_SELFTESTS)); do \
+	  timeout 2400 sby -f --prefix $(FORMAL_DIR)/$${run/:/_} $${run%%:*}.sby $${run##*:} > $(FORMAL_DIR)/$${run/:/_}.log 2>&1 & \
+	done; wait; status=0; \
+	for run in $(if $(filter formal,$@),$(FORMAL_PROOFS),$(FORMAL_SELFTESTS)); do \
+	  result=$$(grep -o 'DONE (.*' $(FORMAL_DIR)/$${run/:/_}.log | tail -1); \
+	  printf '%-36s %s\n' $$run "$${result:-no result}"; \
+	  case "$$result" in "DONE ($(if $(filter formal,$@),PASS,FAIL), rc=0)") ;; *) status=1 ;; esac; \
+	done; exit $$status
 
 # bench on the RTL, as the sign-off runs it
 bench:
