@@ -749,7 +749,7 @@ never used.
    :alt: routed layout with each unit in its own colour
 
    Routed layout coloured by unit, drawn by ``make picture-units`` from the
-   routed layout of release 1.0 (commit bdd73d3).
+   routed layout of release 1.3.
 
 Registers, clock gates and SRAMs are coloured by their instance names. A gate
 takes the unit of the registers that it feeds when they belong to one unit,
@@ -759,13 +759,15 @@ otherwise, and gates between the capture registers and a lane's held words
 belong to the crossbar.
 
 The table above gives the intended regions, but the placer has no region for
-a unit. In this layout the writer and its write buffers fill the northern half
-of the core across its whole width, write buffers 0 and 1 over the west and
-east columns and buffers 2 and 3 between them. The lanes, the offset generator
-and the geometry registers lie mostly south of the SRAM columns, lane 1 mostly in the
-middle and lane 0 mostly to the east. The arbiter and the crossbar sit in the
-centre band beside the southern SRAM pairs. The channels between facing SRAMs
-hold the capture registers and tie cells of both SRAMs and some writer gates.
+a unit. In the layout of release 1.3 the writer and its write buffers fill
+the southern half of the core across its whole width and the band between
+the columns. The lanes lie north of the columns' middle, lane 0 in the middle
+and lane 1 to the east, with the arbiter and the crossbar below them beside
+the northern SRAM pair. The geometry registers and the offset generator sit in
+the north-west corner. The channels between facing SRAMs hold the capture
+registers and tie cells of both SRAMs and some writer gates. The layout of
+release 1.0 had the writer in the northern half and the lanes in the
+southern one.
 
 Derivative rebinner3
 --------------------
@@ -786,7 +788,9 @@ The outline was fixed from the synthesis of commit 1884ab4, which is the RTL
 of release 1.0 with the new top: 134,716 standard cells (24,491 registers)
 and twelve SRAMs, with 2,210,745 um2 of standard cells and 1,801,229 um2 in
 the SRAMs, 4,011,974 um2 in all. Run ``release_1_2`` synthesized the same
-count. At 62% starting utilization the core needs 6,470,925 um2. The core
+count. At 62% starting utilization the core needs 6,470,925 um2. The RTL of
+release 1.3 needs 105,949 standard cells (24,539 registers) with 1,994,477
+um2, and the outline stays as it was. The core
 is placed on the row and site grid, with its lower left corner at the first
 row and site 25 um or more inside the die, and is 567 rows of 3.78 um by 6,296
 sites of 0.48 um. The die adds 25 um all round and is 1.4:1.
@@ -815,14 +819,23 @@ flops counted at their own size it is higher:
    :header-rows: 1
 
    * - macro
-     - synthesized netlist
-     - with the scan flops
+     - synthesized netlist, release 1.2
+     - with the scan flops, release 1.2
+     - synthesized netlist, release 1.3
+     - with the scan flops, release 1.3
    * - ``rebinner``
      - 62.0%
      - 68.5%
+     - 58.1%
+     - 64.6%
    * - ``rebinner3``
      - 62.0%
      - 67.4%
+     - 58.6%
+     - 64.1%
+
+The floorplan check holds the starting utilization to at most 64%, because
+the outlines stay fixed while the RTL of release 1.3 needs less area.
 
 Floorplan
 ~~~~~~~~~
@@ -833,7 +846,7 @@ to south, channels of 170 um, pairs 10 um apart). The columns are centred
 vertically and leave 232.6 um of core above and below them. The west column
 starts 230 um inside the core and the east column ends 410 um inside it.
 
-The write buffers are 44% of the cell area, so each parity's buffers stand
+The write buffers are 41% of the cell area, so each parity's buffers stand
 around the column that they feed: a strip beside it and the bands above and
 below it. Their regions are sized from the units' synthesized areas, at about
 60% of the box. A cell takes the unit that ``scripts/units.py --split`` gives
@@ -850,21 +863,32 @@ the registers that they feed and the registers that feed them.
      - box area (um2)
    * - west
      - even write buffers, input stream
-     - 508,426
+     - 426,431
      - 50.40, 26.46, 245.84, 2169.72; 245.84, 1947.11, 1050.32, 2169.72;
        245.84, 26.46, 1050.32, 249.07
      - 777,049
    * - east
      - odd write buffers
-     - 487,380
+     - 407,093
      - 2647.28, 26.46, 2867.52, 2169.72; 1842.80, 1947.11, 2647.28, 2169.72;
        1842.80, 26.46, 2647.28, 249.07
      - 830,202
+   * - north
+     - geometry registers, offset generator
+     - 178,392
+     - 1050.32, 1700.00, 1842.80, 2169.72
+     - 372,248
 
-The rest of the core holds no region. The centre band (x 1050.32 to 1842.80)
-takes the lanes (207,000 um2 each without their output queues), the geometry
-registers (158,909), the writer's control (69,176), the crossbar (50,540),
-the offset generator (20,802) and the arbiter (7,800). The east band
+The synthesized areas are those of release 1.3. The geometry registers and
+the offset generator need no place beside the channels, since the knot
+tables are written once a band and the generator sends each lane one offset a
+ray, so they take the north end of the centre band (x 1050.32 to 1842.80).
+The rest of the band takes the lanes (about 195,000 um2 each without their
+output queues), the writer's control (63,675), the crossbar (46,927) and the
+arbiter (7,717), which place freely. Strips for the crossbar's slot
+multiplexers along the band's edges and other regions were tried and dropped,
+because each raised the global route overflow (run record
+``power_recovery``). The east band
 (x 2867.52 to 3047.52) and the bands of 25 um along the west and east core
 edges are left for the output queues and the port buffers. The capture
 registers stand in the channels beside their SRAM pins, as in ``rebinner``,
@@ -885,12 +909,14 @@ freely (run record ``floorplan_3_lanes``).
    :alt: routed layout of rebinner3 with each unit in its own colour
 
    Routed layout of ``rebinner3`` coloured by unit, drawn by
-   ``make picture-units MACRO=rebinner3`` from the layout of release 1.1.
+   ``make picture-units MACRO=rebinner3`` from the layout of release 1.3.
 
-The write buffers fill their regions around both columns. The lanes, the
-arbiter and the crossbar sit in the centre band, mostly in its northern
-two thirds, with the offset generator below them. The output queues took the
-east band by their pins and the north end of the centre band, above lane 0.
+The write buffers fill their regions around both columns. The offset
+generator and the geometry registers fill the north end of the centre band,
+and the lanes spread below them from the top channel to the core's southern
+edge, with the arbiter and the crossbar between the middle and bottom
+channels. The output queues took the east band by their pins and the south
+end of the centre band.
 
 Clocking
 ~~~~~~~~
@@ -904,13 +930,22 @@ checks every bank against it.
    :header-rows: 1
 
    * - sinks
-     - figure
+     - release 1.2
+     - release 1.3
    * - flops, mean arrival and spread
      - 3.113, 0.463
+     - 2.699, 0.247
    * - capture registers, lead over the flops' mean, twelve banks
      - 0.436 to 0.633
+     - 0.415 to 0.622
    * - SRAM clocks, lead over the flops' mean, twelve banks
      - 1.090 to 1.283
+     - 0.970 to 1.198
+
+The mean arrival of release 1.3 is 0.41 ns earlier, and its spread about
+half. The cause was not analysed. Repair after routing holds the outputs to
+the hand-off models' budget, which counts an output from the earliest clock
+sink, the leading SRAM clocks, rather than from the flops' mean.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -1062,10 +1097,19 @@ and its cause was not found.
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-Two mutants of the sign-off's draw on ``rebinner`` and one of its draw on
-``rebinner3`` survive every bench run. None can change a port from any state
-reachable after reset, so they are listed here as equivalent, each with a
-proof that ``make formal`` runs. The sign-off still counts them as survivors.
+The sign-off draws its mutants from the RTL, so the draw changed with the
+RTL of release 1.3. Three mutants of the draws up to release 1.2 survived
+every bench run: two on ``rebinner`` and one on ``rebinner3``. None can
+change a port from any state reachable after reset, so they are listed here
+as equivalent, each with a proof that ``make formal`` runs. The sign-off still
+counts them as survivors. The draws of release 1.3 hold two of them again,
+the generator's flag on ``rebinner`` and the ready flag on ``rebinner3``. The
+writer's select is gone with the shifting entries, and its proof still holds
+of the pointer FIFOs' valid bits. One new survivor on ``rebinner3``,
+``next_empty`` of lane 2 stuck at 0, made a lane wait for the last view of an
+empty window to commit. It is not equivalent: a window wholly before view 0
+never commits, and the lane hangs. The ``edges`` case now has such a band,
+on which the mutant hangs.
 Two more survivors of the draw on ``rebinner3`` (bit 7 of ``view + 1`` stuck
 at 0 in ``held_view_next`` of lane 2, and ``stage1_valid`` stuck at 1 as the
 enable of ``held_view_next`` in lane 0) changed only which words a ray reads
@@ -1225,7 +1269,10 @@ equals the head register or the ring entry that lies that many places after
 the read pointer, with the write pointer one place past the last. With
 ``WRITE_DEPTH = 46`` the induction had not finished, so both writers are
 proved with 6 entries and the marks at 4 and 2, at two lanes (task
-``proof``) and at three (``three_lanes``), by k-induction at depth 3. The
+``proof``) and at three (``three_lanes``), by k-induction at depth 3, after a
+reset of two cycles. After one cycle ``incoming_address`` still holds the
+view row from before the reset, which is free and differs between the two
+copies while no write port is offered. The
 depth of 46 is not proved: the pointer arithmetic is the same at every depth
 that the parameters allow, and the bench runs the full depth at both lane
 counts. Each of the two proofs takes about ten minutes on one core.
