@@ -211,64 +211,63 @@ and the index rises southwards, while the data and user bits of a stream and
 the scan outputs are mixed. The table gives each group's span as the
 distance of the pin centres from the macro's lower edge in R0.
 
-.. list-table:: Pin positions from the lower edge, um
+.. list-table:: Pin positions from the lower edge, um, release 1.3
    :header-rows: 1
 
    * - pins
-     - ``rebinner``, ``release_1_0``
-     - ``rebinner3``, ``route-r3-c``
+     - ``rebinner``
+     - ``rebinner3``
    * - ``clk``
-     - 460.74
-     - 987.42
+     - 1314.18
+     - 1064.70
    * - ``rst_n``
-     - 517.86
-     - 1635.06
+     - 1546.02
+     - 731.22
    * - input stream, all 132 pins
-     - 623.70 to 816.06
-     - 32.34 to 430.50
+     - 609.42 to 1030.26
+     - 1004.22 to 1280.58
    * - ``s_axis_tuser``, ``tlast``, ``tready``, ``tvalid``
-     - 686.70, 692.58, 710.22, 725.34
-     - 200.34, 190.26, 430.50, 237.30
+     - 853.02, 760.62, 1030.26, 1009.26
+     - 1120.14, 1121.82, 1125.18, 1117.62
    * - output stream, lane 0
-     - 391.86 to 817.74
-     - 1683.78 to 2164.26
+     - 1362.06 to 1892.94
+     - 1328.46 to 2132.34
    * - lane 0 ``tlast``, ``tready``, ``tvalid``
-     - 538.02, 547.26, 548.10
-     - 1986.18, 1931.58, 1932.42
+     - 1618.26, 1615.74, 1613.22
+     - 1971.90, 1870.26, 1871.10
    * - output stream, lane 1
-     - 32.34 to 496.86
-     - 1169.70 to 2156.70
+     - 1146.18 to 1561.98
+     - 31.50 to 972.30
    * - lane 1 ``tlast``, ``tready``, ``tvalid``
-     - 347.34, 365.82, 364.98
-     - 1331.82, 1324.26, 1325.94
+     - 1457.82, 1434.30, 1433.46
+     - 842.10, 851.34, 849.66
    * - output stream, lane 2
      - no lane 2
-     - 36.54 to 745.50
+     - 28.98 to 706.02
    * - lane 2 ``tlast``, ``tready``, ``tvalid``
      - no lane 2
-     - 218.82, 446.46, 444.78
+     - 177.66, 705.18, 706.02
    * - ``scan_en``
-     - 1069.74
-     - 1011.78
+     - 828.66
+     - 1182.30
    * - ``scan_in[15:0]``
-     - 34.02 to 1834.98
-     - 30.66 to 2107.98
+     - 31.50 to 1793.82
+     - 31.50 to 2110.50
    * - ``scan_out[15:0]``
-     - 813.54 to 848.82
-     - 1081.50 to 1134.42
+     - 1110.90 to 1141.14
+     - 1014.30 to 1068.90
 
-In ``rebinner`` lanes 0 and 1 overlap from 391.86 to 496.86 um, and in
-``rebinner3`` from 1683.78 to 2156.70 um. The input stream of ``rebinner3``
-lies near the south-west corner, with ``s_axis_tready`` 193 um north of the
-other stream pins.
+The positions moved with the layouts of release 1.3, on the same edges as
+before. In ``rebinner`` lanes 0 and 1 overlap from 1362.06 to 1561.98 um, and
+in ``rebinner3`` lanes 1 and 2 from 31.50 to 706.02 um.
 
 Every signal pin of the abstract carries its antenna areas: the gate area
 behind each input and the diffusion area of each output's driver, with the
 partial metal areas of the macro's own wiring. Some inputs also carry the
-diffusion area of a diode placed inside the macro: in ``rebinner`` 39 of
-them (``rst_n``, ``s_axis_tvalid`` and part of ``s_axis_tdata``), in
-``rebinner3`` 11 (``m_axis_tready[0]``, five bits of ``scan_in`` and five of
-``s_axis_tdata``). The chip's antenna check and repair can therefore count
+diffusion area of a diode placed inside the macro: in ``rebinner`` 32 of
+them (``rst_n``, ``s_axis_tvalid`` and 30 bits of ``s_axis_tdata``), in
+``rebinner3`` 29 (``rst_n``, ``s_axis_tuser``, ``s_axis_tvalid``,
+``scan_in[13]``, ``scan_in[14]`` and 24 bits of ``s_axis_tdata``). The chip's antenna check and repair can therefore count
 the macro's side of each net.
 
 Power
