@@ -9,15 +9,12 @@ The two have different cell names, so both can stand in one chip library.
 This note gives what the chip needs to place, power, clock, reset, test and
 time them. Ports and their protocol are in the interface specification.
 
-The figures of ``rebinner`` come from release 1.0, that is the layout of
-commit bdd73d3 and its sign-off run ``release_1_0``. The figures of
-``rebinner3`` come from its routed layout ``route-r3-c`` and the sign-off run
-``signoff-r3c`` of that layout. Release 1.2 (commit f90d07e, run
-``release_1_2``) rebuilt both layouts from a clean checkout, with the same
-DEF to the byte and the same GDS but for its dates, and gave the same
-sign-off figures, and both macros ended SIGNOFF PASS there
-with the release bars passing. The throughput figures below come from that
-run.
+Release 1.3 (commit fea2860, run ``release_1_3``) gave both macros new
+layouts with the same outlines, pin edges, supply grids, clock plan and
+port budgets, and both ended SIGNOFF PASS with the release bars passing. The
+pin positions, power, clock arrivals and throughput below come from that
+run. The supply pins of the release 1.3 abstracts are equal to release 1.2's
+shape for shape.
 
 Views
 -----
@@ -99,12 +96,12 @@ macro's pins.
 Placement
 ---------
 
-.. list-table:: Abstracts
+.. list-table:: Abstracts, run ``release_1_3``
    :header-rows: 1
 
    * - item
-     - ``rebinner``, ``release_1_0``
-     - ``rebinner3``, ``route-r3-c``
+     - ``rebinner``
+     - ``rebinner3``
    * - outline
      - 2694.80 x 1924.88 um (5.187 mm2)
      - 3072.60 x 2194.72 um (6.743 mm2)
@@ -282,8 +279,8 @@ TopMetal2, which belongs to the chip.
    :header-rows: 1
 
    * - item
-     - ``rebinner``, ``release_1_0``
-     - ``rebinner3``, ``route-r3-c``
+     - ``rebinner``, ``release_1_3``
+     - ``rebinner3``, ``release_1_3``
    * - ``VDD`` straps
      - 35, centred at x = 83.24 to 2653.64
      - 40, centred at x = 83.24 to 3031.64
@@ -326,24 +323,24 @@ The analysis models neither the straps' width nor the vias, so the chip must
 join each strap to every pin it crosses with a via array over the pin's full
 width. The chip's own drop down to TopMetal2 must be budgeted separately.
 
-.. list-table:: Power and drop in the workload (1.20 V, 25 C)
+.. list-table:: Power and drop in the workload (1.20 V, 25 C), run ``release_1_3``
    :header-rows: 1
 
    * - figure
-     - ``rebinner``, ``release_1_0``
-     - ``rebinner3``, ``signoff-r3c``
+     - ``rebinner``
+     - ``rebinner3``
    * - workload run
      - 669 us
      - 563 us
-   * - total power
-     - 183.0 mW
-     - 228.1 mW
+   * - total power (release 1.2)
+     - 128.9 mW (183.0 mW)
+     - 162.6 mW (228.1 mW)
    * - average supply current
-     - 152 mA
-     - 190 mA
+     - 107 mA
+     - 136 mA
    * - clock network
-     - 23.4 mW
-     - 28.5 mW
+     - 14.2 mW
+     - 20.3 mW
    * - SRAMs
      - 31.0 mW
      - 33.6 mW
@@ -351,22 +348,29 @@ width. The chip's own drop down to TopMetal2 must be budgeted separately.
      - 0.03 mW
      - 0.04 mW
    * - worst static drop on ``VDD``
-     - 2.19 mV (0.18%)
-     - 1.00 mV (0.08%)
+     - 0.92 mV (0.08%)
+     - 0.80 mV (0.07%)
    * - worst static rise on ``VSS``
-     - 1.12 mV (0.09%)
-     - 1.17 mV (0.10%)
+     - 1.14 mV (0.09%)
+     - 1.14 mV (0.09%)
    * - current density of the macro's grid
-     - at most 0.15 of the technology's DC limits
+     - at most 0.20 of the technology's DC limits
      - at most 0.17 of the technology's DC limits
+
+``make power-breakdown`` splits the power of ``rebinner3`` by unit. Its main
+rows for release 1.3, with release 1.2's in brackets, are the SRAMs 33.6 mW
+(33.6), the write buffers 23.5 mW (60.0), the clock tree 19.7 mW (28.0), the
+lanes' stages 1 to 6 with their ray queues 38.4 mW (44.8), the output queues
+14.0 mW (17.4) and the writer's control 12.8 mW (21.8). The run record
+``power_recovery`` gives every unit and class.
 
 The drop limit is 3% on each rail. The activity comes from the testbench's
 ``workload`` run (three bands of the reference geometry) at 8.0 ns without
 cell delays, so glitch power is left out. The drop is static, from the
-average power of that run. The current density of ``rebinner3`` was measured
-by the project's own check on the drop analysis of ``signoff-r3c`` (0.17 of
-the limits, the same in ``release_1_1``), whose worst segments are Metal1 rails of ``VSS`` in the centre band. Neither peak
-current nor dynamic drop was analysed for either macro.
+average power of that run. The current density was measured by the
+project's own check on the drop analysis of ``release_1_3``, whose worst
+segments are Metal1 rails of ``VSS``. Neither peak current nor dynamic drop
+was analysed for either macro.
 
 Clock
 -----
@@ -376,60 +380,60 @@ functional mode ``func`` and 40 ns in the shift mode ``shift``. Each macro
 holds its own tree, built from the core's centre. Both modes use the same
 tree, and the sign-off found the same arrivals in each.
 
-.. list-table:: Clock arrival after ``clk``, ns
+.. list-table:: Clock arrival after ``clk``, ns, run ``release_1_3``
    :header-rows: 1
 
    * - sinks, corner
-     - ``rebinner``, ``release_1_0``
-     - ``rebinner3``, ``signoff-r3c``
+     - ``rebinner``
+     - ``rebinner3``
    * - every register, mean (the budgets' reference), slow
-     - 2.620
-     - 3.097
+     - 2.146
+     - 2.683
    * - the same, typical
-     - 1.678
-     - 1.985
+     - 1.408
+     - 1.725
    * - the same, fast
-     - 1.142
-     - 1.350
+     - 0.989
+     - 1.186
    * - port registers, widest gap from that mean, slow
-     - 0.184 (495 registers)
-     - 0.225 (588 registers)
+     - 0.173 (497 registers)
+     - 0.095 (585 registers)
    * - the same, typical
-     - 0.140
-     - 0.149
+     - 0.094
+     - 0.083
    * - the same, fast
-     - 0.116
-     - 0.105
+     - 0.102
+     - 0.082
    * - registers outside the bank plan, earliest to latest, slow
-     - 2.488 to 2.854 (0.367), 22,494 registers
-     - 2.880 to 3.343 (0.463), 24,805 registers
+     - 2.027 to 2.318 (0.291), 22,027 registers
+     - 2.597 to 2.844 (0.247), 24,339 registers
    * - the same, fast
-     - 1.094 to 1.267 (0.173)
-     - 1.232 to 1.492 (0.260)
+     - 0.927 to 1.128 (0.201)
+     - 1.103 to 1.313 (0.210)
    * - capture registers, bank means, slow
-     - 2.017 to 2.331 (8 banks of 64)
-     - 2.480 to 2.677 (12 banks of 64)
+     - 1.455 to 1.611 (8 banks of 64)
+     - 2.077 to 2.285 (12 banks of 64)
    * - the same, fast
-     - 0.881 to 1.090
-     - 1.106 to 1.197
+     - 0.683 to 0.776
+     - 0.875 to 1.036
    * - SRAM clock pins, slow
-     - 1.367 to 1.663 (8)
-     - 1.830 to 2.023 (12)
+     - 0.952 to 1.082 (8)
+     - 1.502 to 1.729 (12)
    * - the same, fast
-     - 0.611 to 0.814
-     - 0.824 to 0.926
+     - 0.472 to 0.567
+     - 0.645 to 0.815
    * - timing view, min and max clock tree path, slow
-     - 1.371 to 2.858
-     - 1.828 to 3.341
+     - 0.941 to 2.307
+     - 1.483 to 2.825
    * - the same, fast
-     - 0.633 to 1.288
-     - 0.844 to 1.512
+     - 0.482 to 1.138
+     - 0.653 to 1.321
 
 The typical corner was reported only for the mean and the port registers,
-and no timing view is written for it. The figures of ``rebinner3`` outside
-the bank plan, of its banks and of its SRAMs come from the clock plan check
-on the routed layout ``route-r3-c``, extracted with the sign-off's extractor
-and rules, and its clock tree paths from the timing views of that layout. A
+and no timing view is written for it. The figures outside the bank plan, of
+the banks and of the SRAMs come from the clock plan check on the routed
+layouts of ``release_1_3``, extracted with the sign-off's extractor and
+rules, and the clock tree paths from the timing views of those layouts. A
 register's arrival is the mean of its early and late arrivals under the
 constraints' derates of 5%, with the constraints' driver (``sg13g2_buf_4``)
 on ``clk``. The arcs of the timing views start at the pin, read at a
@@ -449,9 +453,11 @@ For its registers to line up with the macro's, the chip's tree should reach
 ``clk`` earlier than its own registers by the mean arrival of the corner.
 The mid-point of the views' clock tree path arcs is not that figure, because
 the earliest sink is an SRAM clock pin that the bank clock plan sets early on
-purpose. The mean arrival of ``rebinner3`` is 0.48 ns later than that of
+purpose. The mean arrival of ``rebinner3`` is 0.54 ns later than that of
 ``rebinner`` at the slow corner, so a chip that holds both macros balances
-each against its own figure.
+each against its own figure. The timing views count an output from the
+earliest sink, and repair after routing held every output to that stricter
+budget in both layouts.
 
 Each bank's SRAM clock pin and capture gate hang on a buffer of their own,
 tapped from the tree after it was built, with eight such branches in
@@ -460,24 +466,24 @@ tapped from the tree after it was built, with eight such branches in
 the mean arrival of the other flops by 0.5 +- 0.25 ns at the slow corner, and
 the SRAM clock leads further (specification, section Clocking and test).
 
-.. list-table:: Bank clock leads over the other flops' mean arrival, ns
+.. list-table:: Bank clock leads over the other flops' mean arrival, ns, run ``release_1_3``
    :header-rows: 1
 
    * - sinks, corner
-     - ``rebinner``, ``release_1_0``
-     - ``rebinner3``, ``route-r3-c``
+     - ``rebinner``
+     - ``rebinner3``
    * - capture registers, slow
-     - 0.300 to 0.614
-     - 0.436 to 0.633
+     - 0.549 to 0.705
+     - 0.415 to 0.622
    * - SRAM clock pins, slow
-     - 0.968 to 1.264
-     - 1.090 to 1.283
+     - 1.079 to 1.208
+     - 0.970 to 1.198
    * - capture registers, fast
-     - 0.056 to 0.265
-     - 0.159 to 0.251
+     - 0.219 to 0.313
+     - 0.157 to 0.318
    * - SRAM clock pins, fast
-     - 0.332 to 0.535
-     - 0.431 to 0.533
+     - 0.429 to 0.523
+     - 0.378 to 0.549
 
 Every bank of both macros is within its planned lead. The plan is internal.
 No port register is on it, so it changes no port budget and asks nothing of
@@ -495,7 +501,7 @@ next band's configuration packet are the source's own time and are left out,
 and the rest is divided by 360. Held input cycles are those of the whole
 workload with ``s_axis_tvalid`` high and ``s_axis_tready`` low.
 
-.. list-table:: Reference workload, sign-off bench of run ``release_1_2``
+.. list-table:: Reference workload, sign-off bench of run ``release_1_3``
    :header-rows: 1
 
    * - macro
@@ -549,7 +555,7 @@ core's top and once more in each unit, so the internal reset follows
 
 A configuration packet must set at least ``fan_views`` and
 ``parallel_views`` before the first data beat after reset. The routed
-netlist of each macro (``release_1_0`` and ``route-r3-c``), started from an
+netlist of each macro (``release_1_3``), started from an
 unknown state and reset for two cycles, held ``s_axis_tready``, every
 ``m_axis_tvalid`` and every ``m_axis_tlast`` at known values for the 200
 cycles that followed.
@@ -567,69 +573,69 @@ functional mode. ``scan_en`` has the same 3.2 ns input budget as the other
 inputs. Its paths were timed by the layout flow at the functional period, but
 not at sign-off, which holds it constant in each mode.
 
-.. list-table:: Scan chains, flops
+.. list-table:: Scan chains, flops, run ``release_1_3``
    :header-rows: 1
 
    * - chain
-     - ``rebinner``, ``release_1_0``
-     - ``rebinner3``, ``route-r3-c``
+     - ``rebinner``
+     - ``rebinner3``
    * - 0
-     - 1,379
-     - 1,530
-   * - 1
-     - 1,380
-     - 1,531
-   * - 2
-     - 1,380
+     - 1,411
      - 1,533
+   * - 1
+     - 1,431
+     - 1,534
+   * - 2
+     - 1,402
+     - 1,534
    * - 3
-     - 1,380
-     - 1,536
+     - 1,450
+     - 1,594
    * - 4
-     - 1,380
-     - 1,564
+     - 1,530
+     - 1,575
    * - 5
-     - 1,384
-     - 1,723
+     - 1,435
+     - 1,554
    * - 6
-     - 1,380
-     - 1,542
+     - 1,404
+     - 1,596
    * - 7
-     - 1,380
-     - 1,626
+     - 1,403
+     - 1,599
    * - 8
-     - 1,384
-     - 1,649
+     - 1,392
+     - 1,629
    * - 9
-     - 1,418
-     - 1,632
+     - 1,383
+     - 1,593
    * - 10
-     - 1,952
-     - 1,613
+     - 1,383
+     - 1,684
    * - 11
-     - 1,538
-     - 1,603
+     - 1,383
+     - 1,539
    * - 12
-     - 1,449
-     - 1,562
+     - 1,383
+     - 1,538
    * - 13
-     - 1,389
-     - 1,624
+     - 1,383
+     - 1,534
    * - 14
-     - 1,412
-     - 1,662
+     - 1,383
+     - 1,537
    * - 15
-     - 1,421
-     - 1,643
+     - 1,383
+     - 1,534
    * - all chains
-     - 23,006
-     - 25,573
+     - 22,539
+     - 25,107
    * - shift cycles to load every chain
-     - 1,952 (78.1 us at 25 MHz), set by chain 10
-     - 1,723 (68.9 us at 25 MHz), set by chain 5
+     - 1,530 (61.2 us at 25 MHz), set by chain 4
+     - 1,684 (67.4 us at 25 MHz), set by chain 10
 
-For each macro, a flush of every chain through the routed netlist
-(``release_1_0`` and ``route-r3-c``) returned each bit after exactly its
+For each macro, a flush of every chain through the routed netlist of
+``release_1_3`` returned each bit after exactly its
 chain's length. A shift leaves the macro in an arbitrary state, so a reset
 must follow a scan test before the functional mode.
 

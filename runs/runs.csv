@@ -25,3 +25,14 @@ release_1_1,41e05c8,2,sign-off (make signoff and --release),0.579,0.000,0.072,8,
 release_1_1,41e05c8,3,sign-off (make signoff and --release),0.207,0.000,0.020,67,0,2921860,release_1_1.rst
 release_1_2,f90d07e,2,sign-off (make signoff and --release),0.579,0.000,0.072,8,0,2442240,release_1_2.rst
 release_1_2,f90d07e,3,sign-off (make signoff and --release),0.207,0.000,0.020,67,0,2921860,release_1_2.rst
+power-trial-a,af3a552,3,global route,,,,541,,,power_recovery.rst
+power-trial-b,af3a552,3,global route,,,,2731,,,power_recovery.rst
+power-trial-c,af3a552,3,global route (stopped),,,,,,,power_recovery.rst
+power-trial-d,af3a552,3,global route,,,,2834,,,power_recovery.rst
+power-trial-e,af3a552,3,global route,,,,49,,,power_recovery.rst
+power-trial-f,af3a552,3,global route,,,,2113,,,power_recovery.rst
+power-trial-g,af3a552,3,global route,,,,3743,,,power_recovery.rst
+power-trial-h,af3a552,3,global route,,,,55,,,power_recovery.rst
+power-new-rtl-regions-1-2,d08be87,3,global route,,,,86,,,power_recovery.rst
+release_1_3,fea2860,2,sign-off (make signoff and --release),0.572,0.000,0.043,16,0,2266022,release_1_3.rst
+release_1_3,fea2860,3,sign-off (make signoff and --release),0.201,0.000,0.058,47,0,2716280,release_1_3.rst
