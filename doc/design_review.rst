@@ -210,9 +210,12 @@ and the test or run that covers it. Run names are those of the testbench
        would no longer be what main rebuilds.
      - moderate
      - Derivative changes are confined to ``LANES = 3``, and the two-lane
-       netlist is proved equal to release 1.0's.
-     - ``make equiv-release``; ``rebinner``'s sign-off from the same clean
-       checkout
+       netlist is proved equal to release 1.0's. Release 1.3 changed the
+       shared RTL on purpose, so each changed module is proved to keep the
+       ports of its release 1.2 version instead, and ``rebinner`` is signed
+       off again with new views.
+     - ``make equiv-release`` up to release 1.2; from release 1.3 ``make
+       formal`` and ``rebinner``'s sign-off from the same clean checkout
    * - 22
      - While the input sets the rate, a ray that reads a word it already holds
        costs nothing that a port shows, so the held-word tags can lose hits
