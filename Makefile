@@ -18,8 +18,10 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/$(MACRO).toml
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 
-.PHONY: all test check check-macro ci model bench mutants formal formal-selftest rate-stall early slack-gate route-gate power-sources signoff \
+.PHONY: all test check check-macro ci model outline region-fill lane-distance bench mutants formal formal-selftest rate-stall early slack-gate route-gate power-sources signoff \
         signoff-macro clean
 
 # continuous integration, for each macro: the bench with coverage and mutants beside the flow, the placed
@@ -37,6 +39,25 @@ model:
 	python3 model/cycle_model.py --lanes 2
 	python3 model/cycle_model.py --lanes 3 --bands 4
 	python3 model/cycle_model.py --lanes 3 --four-reads
+
+# The outline of each macro, solved from its synthesized netlist with the spare clusters counted. It was
+# solved once for release 1.4 and stands as figures in flow/$(MACRO).mk; this target shows the derivation.
+SPARE_CLUSTER = 2xsg13g2_nand2_1 2xsg13g2_nor2_1 2xsg13g2_inv_1 1xsg13g2_and2_1 1xsg13g2_or2_1 1xsg13g2_xor2_1 \
+                1xsg13g2_mux2_1 1xsg13g2_a21oi_1 1xsg13g2_buf_8 2xsg13g2_dlygate4sd3_1 1xsg13g2_slgcp_1 \
+                1xsg13g2_sdfrbpq_1 4xsg13g2_tielo 1xsg13g2_tiehi
+outline: $(SYNTH_DIR)/$(MACRO).v
+	python3 scripts/outline.py --netlist $< --lef $(CELL_LEFS) --channel 150 --halo 10 --cluster $(SPARE_CLUSTER)
+
+# placed fill of each zone around the SRAM columns and of each unit region, and each lane's distance
+# to each bank, on the placed layout or another (FILL_DEF)
+FILL_DEF ?= $(EXPORT_DIR)/placed.def
+region-fill: $(FILL_DEF) $(FLOW_VARIABLES)
+	set -o pipefail; FLOW_VARIABLES=$(FLOW_VARIABLES) FILL_DEF=$(FILL_DEF) $(PNR_RUN) scripts/region_fill.tcl \
+		| sed -n '/^zone /,$$p' | tee $(EXPORT_DIR)/region_fill_$(notdir $(basename $(FILL_DEF))).txt
+
+lane-distance: $(FILL_DEF) $(FLOW_VARIABLES)
+	set -o pipefail; FLOW_VARIABLES=$(FLOW_VARIABLES) FILL_DEF=$(FILL_DEF) $(PNR_RUN) scripts/lane_distance.tcl \
+		| sed -n '/^lane /,$$p' | tee $(EXPORT_DIR)/lane_distance_$(notdir $(basename $(FILL_DEF))).txt
 
 cases-check:
 	rm -rf $(BUILD)/cases $(BUILD)/cases_3_lanes
@@ -113,7 +134,7 @@ signoff:
 	exit $$status
 
 signoff-macro: layout views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MACRO); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(MACRO); status=$$?; \
 	CHECK_NETLIST=$(EXPORT_DIR)/routed.v CHECK_LOG_DIR=$(BUILD)/check bash scripts/run_steps.sh $(SIGNOFF_STEPS) || status=1; \
 	exit $$status
 

@@ -1,10 +1,12 @@
-# outline fixed from the derivative's synthesis, on the row and site grid
-export DIE_AREA = 0 0 3072.60 2194.72
-export CORE_AREA = 25.44 26.46 3047.52 2169.72
+# outline of release 1.4, solved once from the synthesis of release 1.3 with the spare cells counted
+# (make outline MACRO=rebinner3), on the row and site grid
+export DIE_AREA = 0 0 3003.840 2145.600
+export CORE_AREA = 25.44 26.46 2978.40 2120.58
 
-# SRAM columns between the write buffers' strips, the output queues east of the odd column
-export SRAM_STRIP = 230
-export SRAM_EAST_STRIP = 410
+# SRAM columns between the write buffers' strips, the output queues east of the odd column. The centre
+# band keeps its width of release 1.3, and the strips give up the core's lost width in proportion.
+export SRAM_STRIP = 205.44
+export SRAM_EAST_STRIP = 365.44
 
 # The write buffers' regions hold the global placements and are taken away after them, so that repair,
 # the clock tree and the register copies place freely.
