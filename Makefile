@@ -28,7 +28,7 @@ SIGNOFF_FLAGS ?=
 # layout's checks, then routing with its gate; once, the vectors, the proofs and the own checks' self-test.
 # The routed netlist's equivalence with the RTL (make equiv-route) ran past 27 minutes on the netlists of
 # release 1.3, so it stays out, and the sign-off's equiv and rtl checks hold each release's netlist.
-CHECK_STEPS = +mutants sim-latency place early check-floorplan slack-gate route-gate
+CHECK_STEPS = +mutants sim-latency place early check-floorplan check-floorplan-selftest slack-gate route-gate
 CHECK_ONCE = cases-check formal checks-selftest
 
 all: place

@@ -16,7 +16,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(MACRO).v constraints/func.sdc flow/layer_rc.tc
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_twins.tcl flow/scan_swap.tcl flow/pins.tcl \
                    flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl flow/$(MACRO).mk $(wildcard flow/$(MACRO)_regions.tcl) $(UNIT_MAP)
 PLACE_INPUTS = flow/layer_rc.tcl flow/open_regions.tcl flow/first_placement.tcl flow/capture.tcl flow/scan_stitch.tcl flow/last_placement.tcl flow/clone.tcl \
-               flow/scan_enable.tcl
+               flow/scan_enable.tcl flow/spares.tcl flow/spare_cells.tcl
 CTS_INPUTS = flow/layer_rc.tcl flow/cts.tcl flow/bank_clocks.tcl constraints/func.sdc
 GRT_INPUTS = flow/layer_rc.tcl flow/global_route.tcl
 ROUTE_INPUTS = flow/detail_route.tcl
@@ -219,6 +219,19 @@ check-floorplan: $(EXPORT_DIR)/placed.def $(EXPORT_DIR)/floorplan.def $(FLOW_VAR
 	FLOW_VARIABLES=$(FLOW_VARIABLES) CHECK_PLACED_DEF=$(EXPORT_DIR)/placed.def CHECK_FLOORPLAN_DEF=$(EXPORT_DIR)/floorplan.def \
 		CHECK_MACRO=$(MACRO) CHECK_UNITS=$(EXPORT_DIR)/placed_map.txt \
 		$(PNR_RUN) scripts/check_floorplan.tcl
+
+# The check must fail on the placed layout with one spare input cut from its tie cell.
+FLOORPLAN_SELFTEST = $(EXPORT_DIR)/check_floorplan_selftest
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(EXPORT_DIR)/placed.def $(EXPORT_DIR)/floorplan.def $(FLOW_VARIABLES) \
+                          $(if $(UNIT_MAP),$(EXPORT_DIR)/placed_map.txt)
+	mkdir -p $(FLOORPLAN_SELFTEST)
+	sed '/^NETS /,/^END NETS/s/ ( spare_0_nand2_0 A )//' $< > $(FLOORPLAN_SELFTEST)/spare_untied.def
+	FLOW_VARIABLES=$(FLOW_VARIABLES) CHECK_PLACED_DEF=$(FLOORPLAN_SELFTEST)/spare_untied.def \
+		CHECK_FLOORPLAN_DEF=$(EXPORT_DIR)/floorplan.def CHECK_MACRO=$(MACRO) CHECK_UNITS=$(EXPORT_DIR)/placed_map.txt \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_SELFTEST)/spare_untied.log 2>&1; test $$? -ne 0
+	grep -m1 '^FAIL .*spare_0_nand2_0/A is not tied low' $(FLOORPLAN_SELFTEST)/spare_untied.log
+	@echo "check-floorplan-selftest: the check fails on a spare input cut from its tie cell"
 
 # the sign-off's extraction of the routed layout, one file a corner, and the final timing on it
 PARASITICS = $(EXPORT_DIR)/parasitics

@@ -16,8 +16,8 @@ proc microns {value} {
 
 # outline of each macro, fixed as the specification derives it
 set outlines {
-    rebinner  {{0 0 2694.80 1924.88} {25 25 2669.80 1899.88}}
-    rebinner3 {{0 0 3072.60 2194.72} {25.44 26.46 3047.52 2169.72}}
+    rebinner  {{0 0 2622.795 1873.425} {25.44 26.46 2597.76 1848.42}}
+    rebinner3 {{0 0 3003.840 2145.600} {25.44 26.46 2978.40 2120.58}}
 }
 set macro $::env(CHECK_MACRO)
 if {![dict exists $outlines $macro]} {
@@ -96,9 +96,20 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-set start [expr {$area / $core_area}]
-# The outlines were sized at 62% for the RTL of release 1.0 and stay fixed, so a later RTL may start lower.
-check {$start <= 0.64} [format "utilization %.1f%% as placement starts, %d tie cells aside (at most 64%%)" [expr {100 * $start}] $ties]
+
+# Spares are made at placement, so their area, tie cells included, comes from the placed layout.
+source [file join [file dirname [info script]] .. flow spare_cells.tcl]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match $::spare_prefix* [$inst getName]]} {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set start [expr {($area + $spare_area) / $core_area}]
+check {$start >= 0.615 && $start <= 0.625} [format \
+    "utilization %.2f%% as placement starts, %.0f um2 of spares counted, %d tie cells aside (61.5%% to 62.5%%)" \
+    [expr {100 * $start}] $spare_area $ties]
 puts [format "note  utilization %.1f%% with the scan flops" [expr {100 * $scanned / $core_area}]]
 
 set area 0.0
@@ -304,12 +315,180 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
         incr flops
-    } elseif {[regexp {^sg13g2_(df|dl)} $master]} {
+    } elseif {[regexp {^sg13g2_(df|dl[hl])} $master]} {
         incr plain
     }
 }
 check {$plain == 0} "$plain flops without scan"
 check {$flops > 0 && [dict size $stitched] == $flops} "[dict size $stitched] of $flops scan flops on a chain"
+
+# spare clusters: every cell with its master, fixed in free rows, each input tied within its cluster
+proc driven_from {net port} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc faults {items} {
+    if {![llength $items]} {
+        return ""
+    }
+    return ": [llength $items], such as [join [lrange $items 0 4] {, }]"
+}
+
+proc tie_of {net} {
+    if {$net eq "NULL"} {
+        return "NULL"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+set wanted {}
+foreach {suffix name pins} $::spare_cells {
+    dict set wanted $suffix [list $name $pins]
+}
+foreach {suffix name level} [spare_tie_cells] {
+    dict set wanted $suffix [list $name {}]
+}
+set tie_level {}
+dict for {level tie} $::spare_ties {
+    dict set tie_level [lindex $tie 0] $level
+}
+
+# SRAMs with their halos, and the channels between facing SRAMs
+set halo [expr {round($::env(SRAM_HALO) * [$block getDbUnitsPerMicron])}]
+set keepouts {}
+dict for {bank inst} $banks {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMax] + $halo}]]
+    if {($bank / 2) % 2 == 0 && [dict exists $banks [expr {$bank + 2}]]} {
+        set south [[dict get $banks [expr {$bank + 2}]] getBBox]
+        lappend keepouts [list [$box xMin] [$south yMax] [$box xMax] [$box yMin]]
+    }
+}
+
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp "^${::spare_prefix}(\\d+)_(.+)\$" [$inst getName] -> cluster suffix]} {
+        dict set clusters $cluster $suffix $inst
+    }
+}
+set incomplete {}
+set loose {}
+set misplaced {}
+set untied {}
+set flop_faults {}
+dict for {cluster members} $clusters {
+    set prefix "$::spare_prefix${cluster}_"
+    foreach suffix [dict keys $wanted] {
+        if {![dict exists $members $suffix]} {
+            lappend incomplete "$prefix$suffix missing"
+        }
+    }
+    dict for {suffix inst} $members {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $wanted $suffix] || [lindex [dict get $wanted $suffix] 0] ne $master} {
+            lappend incomplete "$name is $master"
+            continue
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend loose $name
+        }
+        set box [$inst getBBox]
+        foreach keepout $keepouts {
+            lassign $keepout x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                lappend misplaced $name
+                break
+            }
+        }
+
+        # tie cells: loads of their own cluster only, at most the fanout limit
+        if {[dict exists $tie_level $master]} {
+            set net [[$inst getFirstOutput] getNet]
+            set loads {}
+            foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [[$iterm getInst] getName]
+                }
+            }
+            if {[llength $loads] > $::spare_tie_fanout} {
+                lappend untied "$name drives [llength $loads] inputs"
+            }
+            foreach load $loads {
+                if {![string match $prefix* $load]} {
+                    lappend untied "$name drives $load"
+                }
+            }
+            continue
+        }
+
+        set pins [lindex [dict get $wanted $suffix] 1]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$suffix ne $::spare_flop && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                    lappend untied "$name/$pin is not open"
+                }
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {$suffix eq $::spare_flop && $pin in {CLK SCE SCD}} {
+                if {$pin eq "CLK" && ![driven_from $net clk]} {
+                    lappend flop_faults "$name/CLK is not on the clock from clk"
+                } elseif {$pin eq "SCE" && ![driven_from $net scan_en]} {
+                    lappend flop_faults "$name/SCE is not on the shift enable from scan_en"
+                } elseif {$pin eq "SCD" && ![dict exists $stitched $inst]} {
+                    lappend flop_faults "$name is on no scan chain"
+                }
+                continue
+            }
+            set tie [tie_of $net]
+            if {![dict exists $pins $pin] || $tie eq "NULL" || ![string match $prefix* [$tie getName]] || \
+                    ![dict exists $tie_level [[$tie getMaster] getName]] || \
+                    [dict get $tie_level [[$tie getMaster] getName]] != [dict get $pins $pin]} {
+                set level [expr {[dict exists $pins $pin] ? ([dict get $pins $pin] ? "high" : "low") : "at all"}]
+                lappend untied "$name/$pin is not tied $level within its cluster"
+            }
+        }
+    }
+}
+set free [spare_free_area $block]
+set count [expr {round($free / ($::spare_pitch * $::spare_pitch))}]
+set cells [tcl::mathop::+ 0 {*}[lmap members [dict values $clusters] {dict size $members}]]
+check {[dict size $clusters] > 0 && [dict size $clusters] == $count} [format \
+    "%d spare clusters of %d cells in %.0f um2 of free rows, %d wanted (one for each %.0f x %.0f um)" \
+    [dict size $clusters] $cells $free $count $::spare_pitch $::spare_pitch]
+check {![llength $incomplete]} "every spare cluster holds its [dict size $wanted] cells with their masters[faults $incomplete]"
+check {![llength $loose]} "every spare is fixed[faults $loose]"
+check {![llength $misplaced]} "no spare over an SRAM, its halo or a channel[faults $misplaced]"
+check {![llength $untied]} "every spare input tied within its cluster, every output open[faults $untied]"
+check {![llength $flop_faults]} "spare flops on the clock, the shift enable and a scan chain[faults $flop_faults]"
 
 # layers: the router keeps signals to MAX_ROUTING_LAYER, checked above with the ports' layers
 set high {}

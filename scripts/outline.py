@@ -75,10 +75,13 @@ for entry in args.cluster:
     cluster_area += int(count) * width * height
     cluster_cells += int(count)
 
-# SRAMs with their halos, and one channel between each facing pair, take no standard cells.
+# The two SRAM columns within their halos take no standard cells: facing pairs with a channel between
+# them, and 10 um between pairs.
 sram_width, sram_height = srams[0]
-blocked = sum((width + 2 * args.halo) * (height + 2 * args.halo) for width, height in srams)
-blocked += len(srams) // 2 * sram_width * args.channel
+per_column = len(srams) // 2
+pairs = per_column // 2
+column_height = per_column * sram_height + pairs * args.channel + (pairs - 1) * 10.0
+blocked = 2 * (sram_width + 2 * args.halo) * (column_height + 2 * args.halo)
 
 
 def grid_up(value, step):
