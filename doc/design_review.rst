@@ -6,7 +6,8 @@ ordinary operation, limits and mode changes, and the timing and area budgets.
 A second reading of the plan against the requirements added cases 13 to 16,
 and a review of the three-lane derivative ``rebinner3`` against the plan, the
 requirements and the released two-lane block added cases 17 to 21. Cases 24
-to 28 belong to the power and crossbar recovery of release 1.3.
+to 28 belong to the power and crossbar recovery of release 1.3, and cases 29
+to 31 to the outline recovery and spare cells of release 1.4.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow.
@@ -291,3 +292,40 @@ and the test or run that covers it. Run names are those of the testbench
        are recorded before and after.
      - ``rebinner``'s sign-off and its before-and-after table (run record
        ``release_1_3``)
+   * - 29
+     - Spare flops kept off the scan chains fail the floorplan check (every
+       scan flop on a chain) and the scan flush of every chain. A spare flop
+       that a later change takes would become a functional flop on no chain,
+       which breaks full scan, and a spare flop with a tied clock is an
+       unclocked register for the sign-off's constraint checks.
+     - serious
+     - Spares are created after the first global placement and before scan
+       stitching. The spare flops are clock sinks of the tree, with D and
+       reset tied, and are stitched by location like every other flop. The
+       hand-off list gives each spare flop's chain and position.
+     - the floorplan check and the scan flush of every chain in ``make
+       check`` and ``make signoff``; the sign-off's constrained and clocks
+       checks (run ``release_1_4``)
+   * - 30
+     - Placed setup slack can't come within 0.4 ns of routed with ideal
+       clocks, because stage 5 gets the capture registers' 0.5 ns lead only
+       once the tree is built (``rebinner`` read 0.000 ns placed against
+       +0.572 ns routed in release 1.3).
+     - serious
+     - The placed timing that judges a trial applies the clock plan's
+       latencies to the capture registers and SRAM clocks, and is compared
+       stage by stage with the routed stage-slack report. Negative placed
+       slack stays listed.
+     - ``make stage-compare`` for both macros (run record
+       ``outline_recovery``); ``make slack-gate`` in ``make check``
+   * - 31
+     - The spare mix had one buffer and no delay cell. The SRAM inputs need
+       up to about 1 ns of hold, covered by delay cells, and the routed
+       layouts keep only +0.04 to +0.06 ns of hold at the fast corner, so a
+       metal-only rewiring near the SRAM pins or through a spare flop could
+       miss hold with nothing in the base to absorb it.
+     - moderate
+     - Each cluster adds two delay cells and one clock gate of the design's
+       kind, with inputs tied.
+     - the spare list by cell type and the cluster count of each macro
+       (``make spare-list``, integration notes)

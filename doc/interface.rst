@@ -3,9 +3,40 @@ Rebinner interface
 
 The rebinner has one clock, one synchronous reset, one 128-bit input stream,
 one 64-bit output stream for each lane and the scan ports. The tables below
-give widths for any ``LANES``. This design is built with ``LANES = 2``, so
-``m_axis_tdata`` has 128 bits and ``m_axis_tuser`` 38. Every output is driven from a register or from an AND of
-registers, and no path runs from an input port to an output port.
+give widths for any ``LANES``. Every output is driven from a register or from
+an AND of registers, and no path runs from an input port to an output port.
+
+Two macros are built from the same RTL, and they differ only in the lane
+count and the widths and bank numbers that follow from it.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macro
+     - ``LANES``
+     - SRAMs (banks)
+     - ring views
+     - ``m_axis_tdata``
+     - ``m_axis_tuser``
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+   * - ``rebinner``
+     - 2
+     - 8 (0 to 7)
+     - 32
+     - 128
+     - 38
+     - 2
+   * - ``rebinner3``
+     - 3
+     - 12 (0 to 11)
+     - 48
+     - 192
+     - 57
+     - 3
+
+``rebinner3`` holds ``rebinner`` as ``u_core`` with ``LANES = 3``, so its
+register names carry ``u_core.`` in front, and its third lane and banks 8 to
+11 stand one level further down, in ``u_core.lane_2``.
 
 Ports
 -----
@@ -175,10 +206,11 @@ Shared resources and order
 
    * - requests that meet
      - outcome
-   * - two lanes at one bank in one cycle
-     - the lane earlier in the rotating order gets every bank it asked for,
-       the other lane retries in the next cycle. Results do not depend on the
-       order.
+   * - two or three lanes at one bank in one cycle
+     - lanes are taken in a rotating order, and a lane gets every bank it
+       asked for unless a lane granted before it in that order holds one of
+       them. A lane that is not granted retries in the next cycle. Results do
+       not depend on the order.
    * - a lane and the writer at one bank
      - the lane wins unless the writer's buffer for that parity is at its
        high-water mark. A lane never reads a view before it is committed, so
