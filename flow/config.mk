@@ -60,6 +60,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export BANK_CLOCK_LEAD = 0.5
 export BANK_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
+# Repairs keep the netlist's logic: cones that the repair rebuilt after the tree landed on register
+# copies and gave them 25 and 26 loads against the limit of 24.
+export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

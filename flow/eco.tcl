@@ -42,7 +42,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
 remove_fillers
 global_route -start_incremental
 if {$setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 }
 if {[worst_slack min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin

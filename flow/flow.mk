@@ -16,7 +16,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(MACRO).v constraints/func.sdc flow/layer_rc.tc
                    flow/tracks.tcl flow/fastroute.tcl flow/scan_twins.tcl flow/scan_swap.tcl flow/pins.tcl \
                    flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl flow/$(MACRO).mk $(wildcard flow/$(MACRO)_regions.tcl) $(UNIT_MAP)
 PLACE_INPUTS = flow/layer_rc.tcl flow/open_regions.tcl flow/first_placement.tcl flow/capture.tcl flow/scan_stitch.tcl flow/last_placement.tcl flow/clone.tcl \
-               flow/scan_enable.tcl flow/spares.tcl flow/spare_cells.tcl
+               flow/scan_enable.tcl flow/spares.tcl flow/spare_cells.tcl flow/place_timing.tcl flow/planned_latency.tcl
 CTS_INPUTS = flow/layer_rc.tcl flow/cts.tcl flow/bank_clocks.tcl constraints/func.sdc
 GRT_INPUTS = flow/layer_rc.tcl flow/global_route.tcl
 ROUTE_INPUTS = flow/detail_route.tcl
@@ -27,8 +27,10 @@ FLOORPLAN_SETTINGS = DESIGN_NAME PLATFORM SDC_FILE MODE_SDC FLOW_SCAN_FREE ADDIT
                      FASTROUTE_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS MACRO_PLACEMENT_TCL SRAM_STRIP SRAM_EAST_STRIP SRAM_CHANNEL UNIT_REGIONS \
                      SRAM_HALO MACRO_PLACE_HALO TAPCELL_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PLACE_SETTINGS = PLACE_DENSITY CAPTURE_REGISTER_CELL GPL_TIMING_DRIVEN POST_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL POST_DETAIL_PLACE_TCL REGISTER_LOAD_LIMIT CORNERS
-CTS_SETTINGS = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL BANK_CLOCK_LEAD BANK_CLOCK_BUFFER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CORNERS
-GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN
+CTS_SETTINGS = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL BANK_CLOCK_LEAD BANK_CLOCK_BUFFER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CORNERS \
+               SKIP_PIN_SWAP SKIP_GATE_CLONING
+GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN \
+               SKIP_PIN_SWAP SKIP_GATE_CLONING
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL FILL_CELLS DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT
 FINISH_SETTINGS = ADDITIONAL_GDS USE_FILL
 # A stage whose settings cannot be read is stamped as unread, so that it is never taken as up to date.
@@ -284,3 +286,9 @@ sram-timing: $(EXPORT_DIR)/routed.def $(PARASITICS)/slow.spef $(FLOW_VARIABLES)
 	$(foreach corner,$(TIMING_CORNERS),FLOW_VARIABLES=$(FLOW_VARIABLES) SRAM_DEF=$< SRAM_CORNER=$(corner) \
 		SRAM_SPEF=$(PARASITICS)/$(corner).spef \
 		$(PNR_RUN) scripts/sram_timing.tcl > $(EXPORT_DIR)/sram_timing_$(corner).txt &&) true
+
+# placed stage slack, with the planned bank latencies, beside the routed stage slack when there is one
+.PHONY: stage-compare
+stage-compare: stage-slack
+	python3 scripts/stage_compare.py --placed $(EXPORT_DIR)/placed_slack.txt \
+		$(if $(wildcard $(EXPORT_DIR)/routed_slack.txt),--routed $(EXPORT_DIR)/routed_slack.txt)

@@ -5,7 +5,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--report", required=True, help="output of scripts/stage_slack.tcl")
+parser.add_argument("--report", required=True, help="output of scripts/stage_slack.tcl on a placed layout")
 parser.add_argument("--pending", required=True)
 parser.add_argument("--key", required=True, help="row of the pending list that covers negative slack")
 arguments = parser.parse_args()
@@ -14,9 +14,11 @@ try:
     text = open(arguments.report).read()
 except OSError as error:
     sys.exit(f"slack gate: cannot read the report: {error}")
-found = re.findall(r"^wns max (\S+)$", text, re.MULTILINE)
+if not re.search(r"^planned latency: ", text, re.MULTILINE):
+    sys.exit("slack gate: the report was not timed with the planned bank clock latencies")
+found = re.findall(r"^worst slack max (\S+)$", text, re.MULTILINE)
 if not found:
-    sys.exit("slack gate: the report has no 'wns max' line")
+    sys.exit("slack gate: the report has no 'worst slack max' line")
 try:
     worst = float(found[-1])
 except ValueError:

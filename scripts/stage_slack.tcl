@@ -25,14 +25,18 @@ unset -nocomplain ::env(FLOW_SCAN_FREE)
 read_sdc $::env(MODE_SDC)
 if {[info exists ::env(STAGE_SPEF)]} {
     set_propagated_clock [all_clocks]
+} else {
+    source [file join [file dirname [info script]] .. flow planned_latency.tcl]
+    set_planned_latency
 }
 
 report_wns -digits 3
 report_tns -digits 3
+report_worst_slack -max -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 
-# The limit holds on the routed layout. Placed, the clock is ideal and the banks' clock plan is not
-# built yet, so stage 3 shows its time unused there.
+# The limit holds on the routed layout. Placed, the banks' clock plan stands only as planned latencies
+# and the tree's spread is not known, so unused time is reported there without failing.
 
 # Endpoints: data pins of stageN_* registers in each lane and of stage4_word in each bank. Stage 3 ends
 # at the SRAMs, so their address, data and enable pins count with it.
@@ -100,7 +104,7 @@ foreach stage {1 2 3 4 5 6 7} {
         puts [format "%-5s %-8s %9s %9.3f  FAIL more than %.1f ns unused" $stage all "" $worst $limit]
         incr failures
     } elseif {$worst > $limit} {
-        puts [format "%-5s %-8s %9s %9.3f  more than %.1f ns unused before the clock plan" $stage all "" $worst $limit]
+        puts [format "%-5s %-8s %9s %9.3f  more than %.1f ns unused before the clock tree" $stage all "" $worst $limit]
     } else {
         puts [format "%-5s %-8s %9s %9.3f" $stage all "" $worst]
     }
