@@ -35,3 +35,11 @@ built = "build/views/rebinner.lef"
 [[rebuilt]]
 committed = "views/rebinner_*.lib"
 built = "build/views/rebinner_*.lib"
+
+[[rebuilt]]
+committed = "views/rebinner_*.sdc"
+built = "build/views/rebinner_*.sdc"
+
+[[rebuilt]]
+committed = "views/rebinner_spares.txt"
+built = "build/views/rebinner_spares.txt"

@@ -35,3 +35,11 @@ built = "build/rebinner3/views/rebinner3.lef"
 [[rebuilt]]
 committed = "views/rebinner3_*.lib"
 built = "build/rebinner3/views/rebinner3_*.lib"
+
+[[rebuilt]]
+committed = "views/rebinner3_*.sdc"
+built = "build/rebinner3/views/rebinner3_*.sdc"
+
+[[rebuilt]]
+committed = "views/rebinner3_spares.txt"
+built = "build/rebinner3/views/rebinner3_spares.txt"
