@@ -684,13 +684,27 @@ BIST inputs are tied off and ``A_DLY`` is tied high.
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze (commit bcbc8b8) from that synthesis:
-1,868,288 um2 of standard cells and 1,200,819 um2 of SRAMs, 3,069,107 um2 in
-all. At 62% starting utilization the core needs 4,950,173 um2. A die of aspect
-1.4:1 with a 25 um margin all round then gives a core of 495 rows of 3.78 um
-and 5,509 sites of 0.48 um, once its lower left corner is snapped to the first
-row and site inside the margin. These figures are set in the flow as they stand
-and are not derived again from later syntheses.
+The outline of release 1.4 is solved once from the synthesis of release 1.3,
+on the same basis as the outline fixed at RTL freeze: the cells of the
+synthesized netlist that the floorplan reads (tie cells aside, since the
+floorplan ties every pin with a cell of its own and placement merges them
+again) and the SRAMs, over the core, at 62% starting utilization. The spare
+cells are counted in with them. The netlist holds 81,684 cells of 1,672,980
+um2 and eight SRAMs of 1,200,819 um2. The spares are one cluster of 21 cells
+(286.7 um2) per 200 x 200 um of the core's cell area, which is the core less
+the two SRAM columns within their 10 um halos, so 73 clusters of 20,927
+um2.
+
+The core's lower left corner is the first row and site 25 um or more inside
+the die (25.44, 26.46 um). The die is 1.4:1 on a 0.025 um grid of height,
+and the core takes every whole row and site that leaves a margin of 25 um or
+more at its upper right. ``make outline`` (``scripts/outline.py``) steps the
+rows up until the cells, SRAMs and spares need at most 62% of the core, and
+gives 482 rows of 3.78 um by 5,359 sites of 0.48 um, at 61.77%. These
+figures are set in the flow as they stand and are not derived again from
+later syntheses. The outline of release 1.3, fixed at RTL freeze from a
+netlist of 109,786 cells, was a die of 2694.80 x 1924.88 um and started at
+58.1% with the RTL of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -701,12 +715,12 @@ and are not derived again from later syntheses.
      - size (um)
    * - die
      - 0, 0
-     - 2694.80, 1924.88
-     - 2694.80 x 1924.88 (5,187,166 um2)
+     - 2622.795, 1873.425
+     - 2622.795 x 1873.425 (4,913,610 um2)
    * - core
-     - 25.00, 25.00
-     - 2669.80, 1899.88
-     - 2644.80 x 1874.88 (4,958,683 um2)
+     - 25.44, 26.46
+     - 2597.76, 1848.42
+     - 2572.32 x 1821.96 (4,686,664 um2)
 
 The SRAMs stand in two columns of ``2 x LANES`` (four with 2 lanes), split by
 channel parity, with the lanes between them. Data enters at the west and the
@@ -736,6 +750,15 @@ one MX (pins up), so both face a shared channel that holds their capture
 registers, address and data drivers. The pairs stand back to back with a
 10 um gap.
 
+The channels are 150 um high (170 um up to release 1.3). On the layouts of
+release 1.3 the channels held 11% to 13% of cell area, the three rows of
+capture registers on each side and little else, while the zones around the
+columns were placed at 65% to 68%. The columns are centred vertically and
+leave 373.30 um of core above and below them. Each strip is 158.40 um wide
+(170 um in release 1.3): the strips and the centre band lose the core's 72.48
+um of width in proportion, so that each keeps the placed density that it had
+in release 1.3, and the band is 686.72 um wide between the columns.
+
 Every input-interface port (``s_axis_*`` with ``s_axis_tready``, ``clk``,
 ``rst_n``, ``scan_en``, ``scan_in``) is placed on the west edge, and every
 output-interface port (``m_axis_*`` with ``m_axis_tready``, ``scan_out``) on
@@ -749,7 +772,7 @@ never used.
    :alt: routed layout with each unit in its own colour
 
    Routed layout coloured by unit, drawn by ``make picture-units`` from the
-   routed layout of release 1.3.
+   routed layout of release 1.4 (run ``release_1_4``).
 
 Registers, clock gates and SRAMs are coloured by their instance names. A gate
 takes the unit of the registers that it feeds when they belong to one unit,
@@ -759,15 +782,84 @@ otherwise, and gates between the capture registers and a lane's held words
 belong to the crossbar.
 
 The table above gives the intended regions, but the placer has no region for
-a unit. In the layout of release 1.3 the writer and its write buffers fill
-the southern half of the core across its whole width and the band between
-the columns. The lanes lie north of the columns' middle, lane 0 in the middle
-and lane 1 to the east, with the arbiter and the crossbar below them beside
-the northern SRAM pair. The geometry registers and the offset generator sit in
-the north-west corner. The channels between facing SRAMs hold the capture
-registers and tie cells of both SRAMs and some writer gates. The layout of
-release 1.0 had the writer in the northern half and the lanes in the
-southern one.
+a unit. In the layout of release 1.4 the writer and its write buffers fill
+the southern two thirds of the core across its whole width and the band
+between the columns. The lanes lie in the north, lane 0 in the middle of the
+band and lane 1 to the east of it and over the east column, with the arbiter
+and the crossbar below them beside the northern SRAM pair. The geometry
+registers and the offset generator sit in the north-west corner. The
+channels between facing SRAMs hold the capture registers and tie cells of
+both SRAMs and some writer gates. The layout of release 1.0 had the writer in
+the northern half and the lanes in the southern one.
+
+Spare cells
+-----------
+
+Both macros carry spare cells, so that a logic fix after the base layers are
+made needs new metal masks only. Spares stand in clusters of 21 cells, each
+holding the cells that the usual fixes need: two each of NAND2, NOR2 and
+INV, one each of AND2, OR2, XOR2, MUX2 and AOI21, an 8x buffer, two delay
+cells (``sg13g2_dlygate4sd3_1``) for the hold repair that a rewired path near
+the SRAM pins or through a spare flop can need, a clock gate of the design's
+kind (``sg13g2_slgcp_1``) and a scan flop with reset
+(``sg13g2_sdfrbpq_1``). Four tie-low cells and one tie-high cell hold every
+input, at most eight inputs each, as the library's fanout limit asks. The
+cluster is 286.7 um2, and its cells stand in three abutting rows.
+
+There is one cluster per 200 x 200 um of free rows, the rows outside the
+SRAM columns and their halos, so 73 clusters in ``rebinner`` and 89 in
+``rebinner3``. The clusters are placed after the first global placement. Each
+50 um tile of the core whose centre can take a cluster is a candidate, and
+the candidates are taken along a space-filling (Hilbert) curve at equal steps
+of the placed cell area in their tiles, so that the clusters spread over the
+whole core and stand closer where the logic is denser. None stands over an SRAM, in
+its halo or in a channel, where the capture registers stand. The cells are
+then fixed.
+
+The combinational spares and their tie nets are dont_touch, and their outputs
+are left open. A spare flop is not: its clock pin is on the core clock, so
+the tree builder gives it a branch like every other sink, its shift enable
+is on ``scan_en``, and the chains are stitched after the spares are made, so
+that each spare flop stands on the chain of its place. Its D input is tied
+low and its reset high. A spare flop with a tied clock would be an unclocked
+register, and one kept off the chains would leave a later fix that takes it
+outside full scan. ``make spare-list`` lists every spare of the routed
+layout with its cell, place, orientation and tie nets, and each spare flop's
+chain and position, for the hand-off.
+
+The floorplan check holds each cluster on the placed layout: every member
+present, fixed and clear of the SRAMs and channels, every combinational
+input on its cluster's tie cells and every output open, and every spare
+flop clocked and on a chain. ``make check-floorplan-selftest`` cuts one
+spare input from its tie cell and must see the check fail.
+
+Placement timing
+----------------
+
+Placed timing has no clock tree, so it would miss the bank clock plan: the
+capture registers' lead of 0.5 ns, which stage 5 gains, and the SRAM clocks'
+lead of about 1.1 ns (0.97 to 1.20 ns on the routed banks of release 1.3),
+which stage 3 gives up and stage 4 gains. Placement therefore times the
+functional mode with those leads set as clock latencies on the capture
+registers' and SRAMs' clock pins (``flow/planned_latency.tcl``), repairs
+setup, legalizes, and takes the latencies away again before the clock tree
+is built, which builds the plan itself. The repair keeps the netlist's logic
+(no pin swap and no gate cloning), so that no register copy gains loads and
+every copy still merges back into its register for the equivalence check.
+Shift enable is held low during this repair, as the functional mode holds
+it, because its paths into the leading capture registers miss by about 0.4
+ns there and would stop the repair short on every stage. The placement step
+of the flow reads the platform's nominal wire values, so the repair reads the
+project's slow-corner values again first.
+
+Without this repair ``rebinner3`` read -2.852 ns at placement on its new
+outline (-3.560 ns on the outline of release 1.3). The register copies of
+the write buffers' head flags, whose data input is one unbuffered net until
+repair, were only part of it: the writer's pop and head logic ran long wires
+through weak gates, and nothing repaired setup before the tree. The placed
+stage slack (``make stage-slack``) and the slack gate apply the same
+latencies, and ``make stage-compare`` sets the placed figures beside the
+routed ones, stage by stage.
 
 Derivative rebinner3
 --------------------
@@ -784,16 +876,14 @@ budgets, layers and drop limit are those of ``rebinner``.
 Outline
 ~~~~~~~
 
-The outline was fixed from the synthesis of commit 1884ab4, which is the RTL
-of release 1.0 with the new top: 134,716 standard cells (24,491 registers)
-and twelve SRAMs, with 2,210,745 um2 of standard cells and 1,801,229 um2 in
-the SRAMs, 4,011,974 um2 in all. Run ``release_1_2`` synthesized the same
-count. At 62% starting utilization the core needs 6,470,925 um2. The RTL of
-release 1.3 needs 105,949 standard cells (24,539 registers) with 1,994,477
-um2, and the outline stays as it was. The core
-is placed on the row and site grid, with its lower left corner at the first
-row and site 25 um or more inside the die, and is 567 rows of 3.78 um by 6,296
-sites of 0.48 um. The die adds 25 um all round and is 1.4:1.
+The outline of release 1.4 is solved from the synthesis of release 1.3 as
+for ``rebinner``: 105,947 cells of 1,995,105 um2 (tie cells aside) and twelve
+SRAMs of 1,801,229 um2, with 89 spare clusters of 25,514 um2. The core is
+554 rows of 3.78 um by 6,152 sites of 0.48 um, at 61.80% starting
+utilization, and the die is 1.4:1 with margins of 25 um or more. The outline
+of releases 1.2 and 1.3, fixed from the first three-lane synthesis of
+134,716 cells, was a die of 3072.60 x 2194.72 um and started at 58.6% with
+the RTL of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -804,54 +894,59 @@ sites of 0.48 um. The die adds 25 um all round and is 1.4:1.
      - size (um)
    * - die
      - 0, 0
-     - 3072.60, 2194.72
-     - 3072.60 x 2194.72 (6,743,497 um2, within 7,000,000)
+     - 3003.840, 2145.600
+     - 3003.840 x 2145.600 (6,445,039 um2, within 7,000,000)
    * - core
      - 25.44, 26.46
-     - 3047.52, 2169.72
-     - 3022.08 x 2143.26 (6,477,103 um2)
+     - 2978.40, 2120.58
+     - 2952.96 x 2094.12 (6,183,853 um2)
 
 Starting utilization is counted, for both macros, on the synthesized netlist
-that the floorplan reads, before the scan flops are swapped in. With the scan
-flops counted at their own size it is higher:
+that the floorplan reads, before the scan flops are swapped in, with the
+spare cells that placement adds. With the scan flops counted at their own
+size it is higher. The floorplan check holds the starting utilization
+between 61.5% and 62.5%, and fails on the outlines of release 1.3.
 
-.. list-table:: Utilization as placement starts, from the floorplan check
+.. list-table:: Utilization from the floorplan check, run ``release_1_4``
    :header-rows: 1
 
    * - macro
-     - synthesized netlist, release 1.2
-     - with the scan flops, release 1.2
-     - synthesized netlist, release 1.3
-     - with the scan flops, release 1.3
+     - as placement starts, spares counted
+     - with the scan flops
+     - placed
    * - ``rebinner``
-     - 62.0%
-     - 68.5%
-     - 58.1%
-     - 64.6%
+     - 61.77%
+     - 68.2%
+     - 71.6%
    * - ``rebinner3``
-     - 62.0%
-     - 67.4%
-     - 58.6%
-     - 64.1%
-
-The floorplan check holds the starting utilization to at most 64%, because
-the outlines stay fixed while the RTL of release 1.3 needs less area.
+     - 61.80%
+     - 67.2%
+     - 70.8%
 
 Floorplan
 ~~~~~~~~~
 
 The SRAMs stand in two columns of six, even banks west and odd banks east,
 in three facing pairs each, as in ``rebinner`` (view groups 0 to 5 from north
-to south, channels of 170 um, pairs 10 um apart). The columns are centred
-vertically and leave 232.6 um of core above and below them. The west column
-starts 230 um inside the core and the east column ends 410 um inside it.
+to south, channels of 150 um, pairs 10 um apart). The columns are centred
+vertically and leave 238.04 um of core above and below them. The west column
+starts 205.44 um inside the core and the east column ends 365.44 um inside
+it. The centre band between the columns' halos keeps its release 1.3 width
+(792.96 um against 792.48), because its units already filled it to about the
+placer's density there. The 69.12 um of width that the core lost came out of
+the two strips in the proportion of their release 1.3 widths (230 and 410
+um), so that the write buffers' boxes shrank and the 180 um band east of the
+east strip kept its width for the output queues.
 
 The write buffers are 41% of the cell area, so each parity's buffers stand
 around the column that they feed: a strip beside it and the bands above and
-below it. Their regions are sized from the units' synthesized areas, at about
-60% of the box. A cell takes the unit that ``scripts/units.py --split`` gives
-it on the synthesized netlist: registers and clock gates by name, gates by
-the registers that they feed and the registers that feed them.
+below it. These boxes follow from the strips and the bands, at 59% and 55% of
+their units' synthesized area. The north box is sized for 60% of its units'
+synthesized area, across the band's width from the core's north edge, so it
+ends 137 um below the columns' top instead of 237 um, and the lanes have the
+band from there down. A cell takes the unit that ``scripts/units.py --split``
+gives it on the synthesized netlist: registers and clock gates by name, gates
+by the registers that they feed and the registers that feed them.
 
 .. list-table:: Regions of rebinner3 (um)
    :header-rows: 1
@@ -864,32 +959,32 @@ the registers that they feed and the registers that feed them.
    * - west
      - even write buffers, input stream
      - 426,431
-     - 50.40, 26.46, 245.84, 2169.72; 245.84, 1947.11, 1050.32, 2169.72;
-       245.84, 26.46, 1050.32, 249.07
-     - 777,049
+     - 50.40, 26.46, 220.88, 2120.58; 220.88, 1892.54, 1025.36, 2120.58;
+       220.88, 26.46, 1025.36, 254.50
+     - 723,913
    * - east
      - odd write buffers
      - 407,093
-     - 2647.28, 26.46, 2867.52, 2169.72; 1842.80, 1947.11, 2647.28, 2169.72;
-       1842.80, 26.46, 2647.28, 249.07
-     - 830,202
+     - 2622.80, 26.46, 2798.40, 2120.58; 1818.32, 1892.54, 2622.80, 2120.58;
+       1818.32, 26.46, 2622.80, 254.50
+     - 734,635
    * - north
      - geometry registers, offset generator
      - 178,392
-     - 1050.32, 1700.00, 1842.80, 2169.72
-     - 372,248
+     - 1025.36, 1745.70, 1818.32, 2120.58
+     - 297,265
 
 The synthesized areas are those of release 1.3. The geometry registers and
 the offset generator need no place beside the channels, since the knot
 tables are written once a band and the generator sends each lane one offset a
-ray, so they take the north end of the centre band (x 1050.32 to 1842.80).
+ray, so they take the north end of the centre band (x 1025.36 to 1818.32).
 The rest of the band takes the lanes (about 195,000 um2 each without their
 output queues), the writer's control (63,675), the crossbar (46,927) and the
 arbiter (7,717), which place freely. Strips for the crossbar's slot
 multiplexers along the band's edges and other regions were tried and dropped,
 because each raised the global route overflow (run record
 ``power_recovery``). The east band
-(x 2867.52 to 3047.52) and the bands of 25 um along the west and east core
+(x 2798.40 to 2978.40) and the bands of 25 um along the west and east core
 edges are left for the output queues and the port buffers. The capture
 registers stand in the channels beside their SRAM pins, as in ``rebinner``,
 and take ``sg13g2_sdfrbpq_2`` (``CAPTURE_REGISTER_CELL``), because they drive
@@ -909,13 +1004,15 @@ freely (run record ``floorplan_3_lanes``).
    :alt: routed layout of rebinner3 with each unit in its own colour
 
    Routed layout of ``rebinner3`` coloured by unit, drawn by
-   ``make picture-units MACRO=rebinner3`` from the layout of release 1.3.
+   ``make picture-units MACRO=rebinner3`` from the layout of release 1.4
+   (run ``release_1_4``).
 
 The write buffers fill their regions around both columns. The offset
 generator and the geometry registers fill the north end of the centre band,
 and the lanes spread below them from the top channel to the core's southern
-edge, with the arbiter and the crossbar between the middle and bottom
-channels. The output queues took the east band by their pins and the south
+edge, lane 0 at the middle channel's height, lane 1 in the east half and
+lane 2 in the south-west, with the arbiter and the crossbar across the band
+at the height of banks 6 to 9. The output queues took the east band by their pins and the south
 end of the centre band.
 
 Clocking
@@ -932,18 +1029,24 @@ checks every bank against it.
    * - sinks
      - release 1.2
      - release 1.3
+     - release 1.4
    * - flops, mean arrival and spread
      - 3.113, 0.463
      - 2.699, 0.247
+     - 2.671, 0.361
    * - capture registers, lead over the flops' mean, twelve banks
      - 0.436 to 0.633
      - 0.415 to 0.622
+     - 0.337 to 0.573
    * - SRAM clocks, lead over the flops' mean, twelve banks
      - 1.090 to 1.283
      - 0.970 to 1.198
+     - 0.923 to 1.130
 
-The mean arrival of release 1.3 is 0.41 ns earlier, and its spread about
-half. The cause was not analysed. Repair after routing holds the outputs to
+The mean arrival of release 1.3 is 0.41 ns earlier than release 1.2's, and
+its spread about half; the cause was not analysed. Release 1.4's figures come
+from run ``release_1_4``, on the smaller outline with the spare flops among
+the sinks. Repair after routing holds the outputs to
 the hand-off models' budget, which counts an output from the earliest clock
 sink, the leading SRAM clocks, rather than from the flops' mean.
 
@@ -1008,6 +1111,39 @@ other cells' internal and leakage power, the nets (each driver's switching
 power), the SRAMs, and the clock buffers and gates with their nets. A cell
 takes its unit as in the unit picture, with the lanes split by stage, and a
 clock buffer or inverter belongs to the clock tree.
+
+Outline recovery
+~~~~~~~~~~~~~~~~
+
+From release 1.4 both macros are held to the targets below, besides every
+target of this specification and every locked goal, each measured on the
+routed layouts by the sign-off or the project's scripts. Function, ports,
+pin edges and workload stay as in release 1.3, so the power before and after
+comes from the same activity.
+
+.. list-table:: Targets of release 1.4
+   :header-rows: 1
+
+   * - item
+     - target
+     - measured by
+   * - starting utilization, spares counted
+     - 61.5% to 62.5%, die 1.4:1
+     - the floorplan check
+   * - workload power (``power_mw``)
+     - at most 131.4 mW (``rebinner``) and 165.9 mW (``rebinner3``), 2%
+       above release 1.3's
+     - the sign-off's power check, with ``make power-breakdown``
+   * - placed setup slack with the planned latencies
+     - within about 0.4 ns of routed on every stage, and 0 or more
+     - ``make stage-compare``
+   * - spare cells
+     - about one cluster per 200 x 200 um of cell area, each cluster as
+       listed under Spare cells
+     - the floorplan check and ``make spare-list``
+   * - ``rebinner3``'s global route overflow and longest capture net
+     - as in release 1.3: none, and at most 1,900 um
+     - the router's congestion report and ``make crossbar-wires``
 
 Verification
 ------------

@@ -36,3 +36,9 @@ power-trial-h,af3a552,3,global route,,,,55,,,power_recovery.rst
 power-new-rtl-regions-1-2,d08be87,3,global route,,,,86,,,power_recovery.rst
 release_1_3,fea2860,2,sign-off (make signoff and --release),0.572,0.000,0.043,16,0,2266022,release_1_3.rst
 release_1_3,fea2860,3,sign-off (make signoff and --release),0.201,0.000,0.058,47,0,2716280,release_1_3.rst
+outline-release-1-3-placed,f592bc0,3,placement,,,,,,,outline_recovery.rst
+outline-trial-1,23c1ae0,3,global route,0.190,,,84,,,outline_recovery.rst
+outline-trial-1,23c1ae0,2,global route,0.236,,,15,,,outline_recovery.rst
+outline-trial-2,23c1ae0,3,global route,0.141,,,78,,,outline_recovery.rst
+outline-spares,98df8f3,3,routed (signoff slack electrical equiv rtl),0.238,,0.022,92,0,,outline_recovery.rst
+outline-final,8815c8d,3,sign-off (working build),0.270,0.000,0.068,83,0,2753082,outline_recovery.rst
