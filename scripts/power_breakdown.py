@@ -88,10 +88,15 @@ if missing:
     fail(f"{len(missing)} instances of the netlist have no power, such as {sorted(missing)[0]}")
 
 # physical cells, such as fill, are in the layout only and must draw nothing
+# Decap cells that the router's antenna repair leaves among the fill draw leakage alone; they are left
+# out, and their leakage is printed.
 physical = set(power) - set(netlist.instances)
-drawing = [name for name in physical if abs(sum(power[name][2:5])) > 1e-12]
+decaps = [name for name in physical if power[name][0].startswith("sg13g2_decap_") and power[name][2] == 0
+          and power[name][3] == 0]
+drawing = [name for name in physical if abs(sum(power[name][2:5])) > 1e-12 and name not in decaps]
 if drawing:
     fail(f"{len(drawing)} cells outside the netlist draw power, such as {sorted(drawing)[0]}")
+decap_mw = 1e3 * sum(power[name][4] for name in decaps)
 for name in physical:
     del power[name]
 unit_of = unit_map.assign(netlist, split=True, stages=True)
@@ -167,6 +172,7 @@ registers = [name for name, entry in power.items() if entry[1] == "register"]
 unreached = [name for name in registers if name not in behind_gate]
 gated = sum(1 for name in registers if behind_gate.get(name))
 gate_rows = []
+spare_gates = 0
 try:
     with open(args.gates) as stream:
         if stream.readline().rstrip("\n").split("\t") != ["instance", "clock_density", "gated_density"]:
@@ -176,6 +182,10 @@ try:
             if len(fields) != 3:
                 fail(f"{args.gates}:{number}: unparsed line")
             clock_density, gated_density = float(fields[1]), float(fields[2])
+            # A spare clock gate has its clock tied until a metal change takes it.
+            if clock_density <= 0 and fields[0].startswith("spare_"):
+                spare_gates += 1
+                continue
             if clock_density <= 0:
                 fail(f"{args.gates}:{number}: gate {fields[0]} has a still clock")
             gate_rows.append((fields[0], unit_name(unit_of.get(fields[0]), "gate"), gated_density / clock_density))
@@ -201,11 +211,13 @@ with open(f"{args.output}/summary.txt", "w") as stream:
     say(f"{'all':34s} " + " ".join(f"{1000 * classes[column]:10.2f}" for column in CLASSES) + f" {total_mw:9.2f}")
     say()
     say(f"registers behind a clock gate: {gated} of {len(registers)} ({100 * gated / len(registers):.1f}%)")
-    say(f"clock gates: {len(gate_rows)}, enabled share of the workload's cycles by unit (mean, least, most):")
+    say(f"clock gates: {len(gate_rows)}, and {spare_gates} spare gates with a tied clock left out; "
+        "enabled share of the workload's cycles by unit (mean, least, most):")
     for unit, shares in sorted(by_unit.items()):
         say(f"  {unit:32s} {len(shares):4d} gates  {sum(shares) / len(shares):.3f}  {min(shares):.3f}  {max(shares):.3f}")
     say()
     say(f"breakdown total {total_mw:.2f} mW, sign-off power_mw {signoff_mw:.2f} mW, difference {difference:+.2f}%")
+    say(f"decap cells outside the netlist, left out: {len(decaps)}, {1000 * decap_mw:.3f} uW of leakage")
 
 if unreached:
     fail(f"{len(unreached)} registers have no clock path from {CLOCK_PORT}, such as {unreached[0]}")
