@@ -42,3 +42,5 @@ outline-trial-1,23c1ae0,2,global route,0.236,,,15,,,outline_recovery.rst
 outline-trial-2,23c1ae0,3,global route,0.141,,,78,,,outline_recovery.rst
 outline-spares,98df8f3,3,routed (signoff slack electrical equiv rtl),0.238,,0.022,92,0,,outline_recovery.rst
 outline-final,8815c8d,3,sign-off (working build),0.270,0.000,0.068,83,0,2753082,outline_recovery.rst
+release_1_4,06d599f,2,sign-off (make signoff and --release),0.302,0.000,0.055,19,0,2268232,release_1_4.rst
+release_1_4,06d599f,3,sign-off (make signoff and --release),0.270,0.000,0.068,83,0,2753082,release_1_4.rst
