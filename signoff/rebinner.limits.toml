@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000                 # ceiling, twice the estimate of 105,000 cells
+cells = 140000                 # ceiling, twice the estimate of about 70,000 cells with two lanes
 
 [limits]
 ir_drop_pct = 3
@@ -45,7 +45,8 @@ top_supply_layer = "TopMetal1"
 figure = "bench_cycles_per_view"
 max = 96
 
-# outline fixed at RTL freeze: die 2694.80 x 1924.88 um at 62% starting utilization, 1.4:1
+# outline of release 1.4, fixed for die cost: die 2622.795 x 1873.425 um, 1.4:1, at
+# 62% starting utilization with the spare cells counted
 [[goal]]
 figure = "die_area_um2"
-max = 5187200
+max = 4913700

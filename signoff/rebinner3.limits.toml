@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 280000                 # ceiling, twice the estimate of 140,000 cells with three lanes
+cells = 210000                 # ceiling, twice the estimate of about 105,000 cells with three lanes
 
 [limits]
 ir_drop_pct = 3
@@ -54,7 +54,8 @@ max = 64
 figure = "bench_input_cycles_held"
 max = 0
 
-# outline within 7 mm2
+# outline of release 1.4, fixed for die cost: die 3003.840 x 2145.600 um, 1.4:1, at
+# 62% starting utilization with the spare cells counted (within 7 mm2)
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6445100
