@@ -26,11 +26,16 @@ SIGNOFF_FLAGS ?=
         signoff-macro clean
 
 # continuous integration, for each macro: the bench with coverage and mutants beside the flow, the placed
-# layout's checks, then routing with its gate; once, the vectors, the proofs and the own checks' self-test.
+# layout's checks, then routing with its gate; once, the vectors, ECO 1's bench, the proofs and the own
+# checks' self-test; last, ECO 1 on the routed base.
 # The routed netlist's equivalence with the RTL (make equiv-route) ran past 27 minutes on the netlists of
 # release 1.3, so it stays out, and the sign-off's equiv and rtl checks hold each release's netlist.
 CHECK_STEPS = +mutants sim-latency place early check-floorplan check-floorplan-selftest slack-gate route-gate
-CHECK_ONCE = cases-check formal checks-selftest
+# ECO 1's copy is made first, and its bench and the bad-input run of its cases on release 1.4's RTL go
+# beside the proofs.
+CHECK_ONCE = eco1-source cases-check +eco1-bench-run +eco1-bad-input-run formal checks-selftest
+# ECO 1 on the routed base that check-macro built: the change and its routing gate on the final timing
+CHECK_ECO1 = eco1-route-gate
 
 all: place
 
@@ -135,6 +140,7 @@ SIGNOFF_STEPS = check-scan-flush check-reset check-flop-loads check-copies check
                 check-floorplan routed-stage-slack clock-skew sram-timing route-gate
 signoff:
 	status=0; for macro in $(MACROS); do $(MAKE) --no-print-directory signoff-macro MACRO=$$macro || status=1; done; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 signoff-macro: layout views
@@ -145,6 +151,7 @@ signoff-macro: layout views
 check:
 	status=0; bash scripts/run_steps.sh $(CHECK_ONCE) || status=1; \
 	for macro in $(MACROS); do $(MAKE) --no-print-directory check-macro MACRO=$$macro || status=1; done; \
+	CHECK_LOG_DIR=$(ECO1_BUILD)/check bash scripts/run_steps.sh $(CHECK_ECO1) || status=1; \
 	exit $$status
 
 check-macro:

@@ -114,8 +114,12 @@ ECO1_BAD_INPUT = $(ECO1_BUILD)/bad_input
 ECO1_FOREIGN_RUNS = full_rate tready_drop high_water remainders two_bands edges reset parity out_of_step ring_limit
 ECO1_CLEAN_RUNS = workload band_rate
 
-.PHONY: eco1-bad-input
+.PHONY: eco1-bad-input eco1-bad-input-run
 eco1-bad-input: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory eco1-bad-input-run
+
+# the run alone, on a copy made before, so that it can go beside other steps that read the copy
+eco1-bad-input-run:
 	rm -rf $(ECO1_BAD_INPUT)
 	python3 scripts/eco1_bad_input.py --config signoff/$(ECO1).toml --source $(ECO1_SRC) --output $(ECO1_BAD_INPUT)
 	signoff run $(ECO1_BAD_INPUT)/$(ECO1).toml --only lock,design,bench --out $(ECO1_BAD_INPUT)/signoff -v \
@@ -219,7 +223,7 @@ ECO1_CHECK_ENVIRONMENT = MACRO=rebinner3 BUILD=$(ECO1_BUILD) CHECK_NETLIST=$(ECO
                          COPY_REPORT=$(ECO1_BASE)/flow/reports/ihp-sg13g2/rebinner3/base/3_copies.rpt \
                          SIGNOFF_DEF=$(ECO1_RESULTS)/6_final.def CHECK_GDS=$(ECO1_RESULTS)/6_final.gds IR_DIR=$(ECO1_SIGNOFF_OUT)/ir
 
-.PHONY: eco1-signoff eco1-checks eco1-stage-slack eco1-clock-skew eco1-sram-timing eco1-route-gate eco1-bench
+.PHONY: eco1-bench-run eco1-bad-input-run eco1-signoff eco1-checks eco1-stage-slack eco1-clock-skew eco1-sram-timing eco1-route-gate eco1-bench
 eco1-signoff: eco1-synth eco1 eco1-views
 	signoff run signoff/$(ECO1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
@@ -229,6 +233,9 @@ eco1-checks:
 	$(ECO1_CHECK_ENVIRONMENT) CHECK_LOG_DIR=$(ECO1_BUILD)/check bash scripts/run_steps.sh $(ECO1_STEPS)
 
 eco1-bench: eco1-source
+	$(MAKE) --no-print-directory eco1-bench-run
+
+eco1-bench-run:
 	signoff run signoff/$(ECO1).toml --only lock,design,bench --out $(ECO1_BUILD)/signoff/bench
 
 eco1-stage-slack: $(ECO1_EXPORT)/routed.def $(ECO1_PARASITICS)/slow.spef
