@@ -73,18 +73,20 @@ cases-check:
 	diff -r tests/cases_3_lanes $(BUILD)/cases_3_lanes
 
 # Proofs behind the equivalent mutants of the specification, proofs that the writer and the lane's
-# gated modules keep the ports of release 1.2, and the proof that ECO 1's input stage keeps those of
-# release 1.4 on beats of select 0x00, as FILE:TASK. They run side by side, one solver each, because
-# the writer's two proofs take about ten minutes apiece. ECO 1's proof reads the patched copy, so the
-# copy is made first.
+# gated modules keep the ports of release 1.2, and the proofs that ECO 1's input stage keeps those of
+# release 1.4 on beats of select 0x00, and on beats of any select keeps every port but the configuration
+# write, which needs select 0x00, as FILE:TASK. They run side by side, one solver each, because the
+# writer's two proofs take about ten minutes apiece. ECO 1's proofs read the patched copy, so the copy
+# is made first.
 FORMAL_DIR = $(abspath $(BUILD))/formal
 FORMAL_PROOFS = write_buffer_fill:proof generator_finish:proof ready_flag:proof output_queue_gates:proof \
                 ray_queue_gates:proof lane_view_gates:proof lane_view_gates:proof_3_lanes lane_gates:proof \
-                lane_gates:proof_3_lanes writer_release:proof writer_release:three_lanes select_input:proof
+                lane_gates:proof_3_lanes writer_release:proof writer_release:three_lanes select_input:proof \
+                select_input:any_select
 # the deliberately wrong property or copy of each proof, which must fail
 FORMAL_SELFTESTS = write_buffer_fill:reversed generator_finish:reach ready_flag:every_pop output_queue_gates:delayed \
                    ray_queue_gates:changed lane_view_gates:changed lane_gates:changed writer_release:high_mark \
-                   select_input:foreign
+                   select_input:foreign select_input:gated_take
 
 formal formal-selftest: eco1-source
 	mkdir -p $(FORMAL_DIR)

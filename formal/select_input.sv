@@ -155,10 +155,7 @@ module select_input (
         if (!started)
             assume(reset && same_state);
 
-`ifdef FOREIGN
-    // wrong on purpose: beats of other units reach the port, and the copy with the select must
-    // then drop a configuration write that release 1.4 makes
-`else
+`ifndef FOREIGN
     // The select is read only where the beat is valid, so the data of idle cycles may hold anything.
     always @*
         if (s_axis_tvalid)
@@ -170,7 +167,13 @@ module select_input (
     always @* begin
         if (started) begin
             assert(after_tready == before_tready);
+`ifdef ANY_SELECT
+            assert(after_config_write == (before_config_write && before_front_data[63:56] == 8'h00));
+`else
+            // Beats of other units break this claim on purpose in the foreign task, as the copy with
+            // the select must drop a configuration write that release 1.4 makes.
             assert(after_config_write == before_config_write);
+`endif
             assert(after_config_address == before_config_address);
             assert(after_config_value == before_config_value);
             assert(after_beat_valid == before_beat_valid);
