@@ -216,12 +216,12 @@ eco1-paths: $(ECO1_PARASITICS)/slow.spef $(ECO1_EXPORT)/routed.def flow/eco1_pat
 		grep '^path ' $(ECO1_EXPORT)/paths/$$run.txt | sed "s/^path /$$run /" | cut -f1,2,5; done
 
 # the project's own checks of ECO 1, as for the base: its netlist, layout, drop analysis and timing
-ECO1_STEPS = check-scan-flush check-reset check-flop-loads check-copies check-current-density check-top-metal2 \
-             eco1-stage-slack eco1-clock-skew eco1-sram-timing eco1-route-gate
+ECO1_STEPS = eco1-check-scan-flush eco1-check-reset eco1-check-flop-loads eco1-check-copies eco1-check-current-density \
+             eco1-check-top-metal2 eco1-stage-slack eco1-clock-skew eco1-sram-timing eco1-route-gate
 ECO1_SIGNOFF_OUT = $(ECO1_BUILD)/signoff/$(ECO1)
-ECO1_CHECK_ENVIRONMENT = MACRO=rebinner3 BUILD=$(ECO1_BUILD) CHECK_NETLIST=$(ECO1_EXPORT)/routed.v \
-                         COPY_REPORT=$(ECO1_BASE)/flow/reports/ihp-sg13g2/rebinner3/base/3_copies.rpt \
-                         SIGNOFF_DEF=$(ECO1_RESULTS)/6_final.def CHECK_GDS=$(ECO1_RESULTS)/6_final.gds IR_DIR=$(ECO1_SIGNOFF_OUT)/ir
+ECO1_CHECK_VARIABLES = CHECK_DIR=$(ECO1_BUILD)/checks CHECK_NETLIST=$(ECO1_EXPORT)/routed.v \
+                       COPY_REPORT=$(ECO1_BASE)/flow/reports/ihp-sg13g2/rebinner3/base/3_copies.rpt \
+                       SIGNOFF_DEF=$(ECO1_RESULTS)/6_final.def CHECK_GDS=$(ECO1_RESULTS)/6_final.gds IR_DIR=$(ECO1_SIGNOFF_OUT)/ir
 
 .PHONY: eco1-bench-run eco1-bad-input-run eco1-signoff eco1-checks eco1-stage-slack eco1-clock-skew eco1-sram-timing eco1-route-gate eco1-bench
 eco1-signoff: eco1-synth eco1 eco1-views
@@ -230,7 +230,11 @@ eco1-signoff: eco1-synth eco1 eco1-views
 	exit $$status
 
 eco1-checks:
-	$(ECO1_CHECK_ENVIRONMENT) CHECK_LOG_DIR=$(ECO1_BUILD)/check bash scripts/run_steps.sh $(ECO1_STEPS)
+	CHECK_LOG_DIR=$(ECO1_BUILD)/check bash scripts/run_steps.sh $(ECO1_STEPS)
+
+# the base's checks of the netlist, layout and drop analysis, on ECO 1's files
+eco1-check-%:
+	$(MAKE) --no-print-directory check-$* $(ECO1_CHECK_VARIABLES)
 
 eco1-bench: eco1-source
 	$(MAKE) --no-print-directory eco1-bench-run
@@ -256,3 +260,9 @@ eco1-sram-timing: $(ECO1_EXPORT)/routed.def $(ECO1_PARASITICS)/slow.spef
 eco1-route-gate: eco1-timing
 	python3 scripts/route_gate.py --route-metrics $(ECO1_WORK)/route.json \
 		--timing $(addprefix $(ECO1_TIMING)/,$(TIMING_RUNS)) --pending signoff/pending
+
+# the netlist difference against release 1.4, cell by cell and pin by pin
+.PHONY: eco1-netlist-diff
+eco1-netlist-diff: $(ECO1_EXPORT)/routed.v
+	python3 scripts/netlist_diff.py --before $(ECO1_BASE)/rebinner3/routed.v --after $< --lef $(CELL_LEFS) \
+		| tee $(ECO1_EXPORT)/netlist_diff.txt

@@ -27,11 +27,12 @@ set results $::env(ECO_RESULTS)
 write_db $results/6_final.odb
 write_def $results/6_final.def
 
-# the netlist leaves out cells with no signal pin (fill, decap, taps), as the base's does
+# the netlist leaves out antenna diodes and cells with no signal pin (fill, decap, taps), as the base's does
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
-        if {![llength [lsearch -all -inline -not -regexp [lmap term [$master getMTerms] {$term getSigType}] {^(POWER|GROUND)$}]]} {
+        set signal [lsearch -all -inline -not -regexp [lmap term [$master getMTerms] {$term getSigType}] {^(POWER|GROUND)$}]
+        if {![llength $signal] || [regexp {^(CORE_ANTENNACELL|CORE_SPACER|CORE_WELLTAP|ENDCAP)} [$master getType]]} {
             lappend physical [$master getName]
         }
     }
