@@ -7,7 +7,9 @@ A second reading of the plan against the requirements added cases 13 to 16,
 and a review of the three-lane derivative ``rebinner3`` against the plan, the
 requirements and the released two-lane block added cases 17 to 21. Cases 24
 to 28 belong to the power and crossbar recovery of release 1.3, and cases 29
-to 31 to the outline recovery and spare cells of release 1.4.
+to 31 to the outline recovery and spare cells of release 1.4, and cases 32 to
+36 to the configuration unit select of release 1.5, made as a metal-only
+change (ECO 1) on ``rebinner3``.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow.
@@ -329,3 +331,61 @@ and the test or run that covers it. Run names are those of the testbench
        kind, with inputs tied.
      - the spare list by cell type and the cluster count of each macro
        (``make spare-list``, integration notes)
+   * - 32
+     - The sign-off runs the bench from the project's root, and the bench
+       reads its cases at a fixed folder. ECO 1's sign-off would read release
+       1.4's cases and pass without a single foreign beat, and committing the
+       patched cases instead makes the base ``rebinner3`` fail, since its RTL
+       must fail them.
+     - serious
+     - The patch changes the copy's bench in its case folder alone, and ECO
+       1's configuration runs that bench from the checkout's root on the
+       copy's cases, with the locked limits beside it.
+     - the bench in ``rebinner3_eco1``'s sign-off; ``make eco1-bad-input``,
+       in which release 1.4's RTL fails ten runs on the new cases (run record
+       ``eco1``)
+   * - 33
+     - A foreign beat to address 0x00 or 0x01 with a value unlike the band's
+       makes the correct RTL fail at load, because the bench builds its band
+       table from every configuration beat to those two addresses, select
+       ignored.
+     - serious
+     - Foreign beats use addresses 0x02 to 0x05 and 0x20 to 0x40 only. The
+       specification gives the reason, and foreign writes to 0x00 and 0x01
+       are listed as not exercised.
+     - the cases of ``rebinner3_eco1`` (specification, Foreign beats); run
+       record ``eco1``
+   * - 34
+     - The input stage's configuration write is the same signal as its take
+       of the beat, which frees the front register and drives TREADY.
+       Gating every load of that net leaves a foreign beat in the front
+       register for good, fills the skid entry and stops the stream.
+     - serious
+     - The select qualifies the geometry registers' write only. The ECO
+       moves only the geometry decoders' two load pins onto the new gate's
+       output, and the input stage keeps the unqualified term.
+     - the bench's foreign beats in mid-stream; ``formal/select_input`` in
+       ``make formal``; the sign-off's equivalence with the resynthesized
+       patched RTL
+   * - 35
+     - Holding Metal5 and Via4 with plain incremental routing fails: the
+       detailed router also moves neighbouring wires and clock trunks,
+       whatever they are marked, so a wire beside the new wiring moves and
+       the frozen layer check fails.
+     - serious
+     - The touched nets are routed in a scratch session in which every
+       other net is held as special wiring, and their wiring is spliced into
+       the layout. The frozen layers are TopVia1, TopMetal1 and every layer
+       that neither the touched nets' old nor their new wiring uses, which
+       leaves only TopVia1 and TopMetal1 for ECO 1.
+     - ``[frozen]`` in ``rebinner3_eco1``'s sign-off; the list of touched
+       nets and changed layers in run record ``eco1``
+   * - 36
+     - Marking the taken spares in the committed spare list breaks the base
+       ``rebinner3`` sign-off, whose rebuilt-view entry holds that file to the
+       list rebuilt from release 1.4's layout.
+     - minor
+     - ECO 1 writes its views under its own names and build folder, held by
+       its own rebuilt-view entries.
+     - the sign-off of the base ``rebinner3`` and of ``rebinner3_eco1``
+       (run record ``release_1_5``)

@@ -21,6 +21,41 @@ again against the new pins. The outlines, pin positions, power, clock
 arrivals, throughput, scan chains and spare cells below come from run
 ``release_1_4``.
 
+Release 1.5 is ``rebinner`` of release 1.4 and ``rebinner3`` with ECO 1, a
+metal-only change on release 1.4's routed layout that adds a unit select to
+configuration beats (below). Release 1.4 stays buildable from its own
+commit.
+
+Configuration unit select (release 1.5)
+---------------------------------------
+
+From release 1.5, ``rebinner3`` reads bits 63:56 of a configuration beat as a
+unit select and takes only select 0x00. The chip must send the rebinner's own
+configuration beats with bits 63:56 at 0x00, as release 1.4 accepted them
+with any value there. Beats for other units on the same stream may carry any
+other select. ``rebinner`` ignores bits 127:56 at every release.
+
+A foreign beat is accepted like any configuration beat. It takes one input
+cycle, does not count as a data beat, and writes no register. It is held in
+the same window as the rebinner's own configuration beats: one that arrives
+after the next band's first data beat waits with ``s_axis_tready`` low until
+the lanes have switched bands, so a shared stream stalls for foreign beats
+as it does for the rebinner's own. The stream's sender should therefore place
+other units' configuration ahead of a band's first data beat, or accept that
+stall.
+
+ECO 1 changes no cell, place, pin, port or supply connection. The abstract
+holds the same pins and shapes as release 1.4's (its supply pins are written
+in another order), the clock tree and scan chains are those of release 1.4,
+and the grid is unchanged. Only metal and vias of 24 nets changed, on Metal1
+to Metal5. The timing views, parasitics and mode constraints are written
+again from the changed layout. ``make eco1-views`` writes its views into
+``build/rebinner3_eco1/views/`` under the name ``rebinner3_eco1`` (for
+example ``rebinner3_eco1.lef``), and the cell in them is still ``rebinner3``.
+The abstract, timing views, mode constraints and spare list are committed
+under ``views/``. In the spare list, the nine spares that ECO 1 took are
+marked ``taken`` with the nets that their pins now reach.
+
 Views
 -----
 
@@ -796,8 +831,11 @@ A metal-only change uses the spares as follows:
 5. The changed layout is extracted again and timed in every mode and corner,
    every chain is flushed, and the sign-off is run on it.
 
-No metal-only change has been tried on these layouts, so this procedure is
-untested.
+ECO 1 of release 1.5 followed this procedure on ``rebinner3`` with nine
+combinational spares of three clusters and needed no hold repair (run record
+``eco1``). It is the only change made so far. No spare flop, clock gate or
+delay cell has been taken, and the procedure has not been tried on
+``rebinner``.
 
 Not checked
 -----------
@@ -817,7 +855,7 @@ chip must fill the macros' area at chip level and run the density rules and
 the extra rules over it. That fill adds coupling capacitance, which the
 parasitics and the macros' sign-off timing do not hold.
 
-No metal-only change has been made with the spare cells, so neither the
-procedure under Spare cells nor the spares' reach and hold margin after a
-rewiring has been checked. Neither crosstalk delay nor noise was analysed,
+ECO 1 is the only metal-only change made with the spare cells, on
+``rebinner3``, with combinational spares only. The procedure has not been
+tried with a spare flop or clock gate, or on ``rebinner``. Neither crosstalk delay nor noise was analysed,
 and no test patterns or fault coverage were produced for either macro.

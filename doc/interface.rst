@@ -143,8 +143,19 @@ geometry register and carries no samples.
      - value, right-aligned, upper bits ignored
    * - 55:48
      - register address
-   * - 127:56
+   * - 63:56
+     - unit select (``rebinner3`` from release 1.5), ignored otherwise
+   * - 127:64
      - ignored
+
+Up to release 1.4, and in ``rebinner`` at every release, bits 127:56 are
+ignored. From release 1.5 (ECO 1), ``rebinner3`` reads bits 63:56 as a unit
+select, so that the configuration of several units can share one stream. The
+rebinner takes only select 0x00. A configuration beat whose select is not
+0x00 is a foreign beat. It is accepted like any configuration beat, in the
+same window and with the same ``s_axis_tready``, takes its input cycle, does
+not count as a data beat, and writes no register. A beat with select 0x00
+behaves as before, and data beats are unchanged.
 
 .. list-table:: Geometry register map
    :header-rows: 1
@@ -219,7 +230,8 @@ Shared resources and order
      - a configuration beat that arrives before the next band's first data
        beat is used by that band. One that arrives after it waits, with
        ``s_axis_tready`` low, until the lanes have switched, and is used by
-       the band after.
+       the band after. A foreign beat of ``rebinner3`` from release 1.5 waits
+       in the same way and then writes nothing.
    * - TREADY low and a full pipeline
      - every ray past the grant has a reserved queue entry, so no beat is
        lost or repeated and the order is kept.

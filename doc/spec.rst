@@ -1145,6 +1145,88 @@ comes from the same activity.
      - as in release 1.3: none, and at most 1,900 um
      - the router's congestion report and ``make crossbar-wires``
 
+Configuration unit select (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 lets the chip's scan memory carry the configuration of several
+units on one stream. Configuration beats carry a unit select in bits 63:56,
+and ``rebinner3`` takes only select 0x00 (interface specification, Input
+stream). The change came after the base layers of ``rebinner3`` were made, so
+it is a metal-only change on the routed layout of release 1.4, made by
+script through the spare cells. ``rebinner`` stays as released in 1.4, and
+release 1.4's RTL, tests, bench and flow are unchanged, so that ``make``
+rebuilds its routed ``rebinner3`` (final DEF sha256 ``4d19e9cd...f62e4e``).
+The change is kept as patches in ``eco/eco1/`` that ``make eco1-source``
+applies to a copy in ``build/rebinner3_eco1/src/``, and it has its own
+sign-off configuration, ``rebinner3_eco1``, with the limits of ``rebinner3``.
+
+In the RTL the select qualifies the geometry registers' write only:
+``config_write`` becomes ``config_take`` and a zero select. The input
+stage's own take of the beat, which frees the front register, fills or
+empties the skid entry and drives ``s_axis_tready``, keeps the unqualified
+``config_take``. In release 1.4 one net serves both, and gating all its loads
+would leave a foreign beat in the front register for good. Acceptance is
+therefore unchanged, and a foreign beat stalls the stream in the same window
+as the block's own configuration beats.
+
+In the routed netlist of release 1.4 the geometry decoders read the
+complement of ``config_take`` (net ``_017065_``, an inverter after the AND3
+that forms the take). Two of its loads belong to the decoders, the NOR2 of
+the scalar addresses and a repair inverter that feeds every other decode
+gate, and its third load is the input stage's take. ``flow/eco1_connect.tcl``
+finds that net by query: it is the only net that both the 39 write gates'
+enables and the input stage's three control registers read, with loads that
+reach only the enables. It checks that the net is the complement of an AND,
+finds the eight select flops of the front register, and maps the new term
+onto spares of the clusters nearest them and the decoders:
+
+.. list-table:: Spares taken by ECO 1 (run ``eco1``)
+   :header-rows: 1
+
+   * - spare
+     - function
+     - distance to the logic served
+   * - ``spare_31_nor2_0``, ``spare_31_nor2_1``
+     - zero detect of bits 57:56 and 59:58
+     - 152 and 144 um from the select flops' centre
+   * - ``spare_32_nor2_0``, ``spare_32_nor2_1``
+     - zero detect of bits 61:60 and 63:62
+     - 297 and 305 um
+   * - ``spare_31_and2``, ``spare_32_and2``
+     - zero of bits 59:56 and 63:60
+     - 148 and 301 um
+   * - ``spare_32_nand2_0``
+     - select not zero
+     - 303 um
+   * - ``spare_32_buffer`` (8x)
+     - drives the 1,476 um wire to the decoders
+     - 288 um
+   * - ``spare_46_or2``
+     - complement of ``config_take`` or select not zero, to the decoders
+     - 49 um from the decoders' two gates
+
+Only the decoders' two load pins move onto the OR gate's output
+(``eco1_write_selected_n``), and the input stage keeps ``_017065_``. No cell is
+added, removed, moved or resized, fill included. The 24 touched nets are the
+eight select nets, ``_017065_``, the nine new nets and the six tie nets
+that the taken inputs left, and each loses its wiring. Because the detailed
+router moves neighbouring wires and clock trunks whatever they are marked,
+``flow/eco1_route.tcl`` routes them in a scratch session from the DEF in
+which every other net is held as special wiring, shape for shape, and
+``scripts/splice_nets.py`` splices their new wiring into the layout. The
+router ended with no violation and 5,872 um of wire on the touched nets. The
+old and new wiring of those nets runs on Metal1 to Metal5 and Via1 to Via4,
+so the sign-off's frozen layers are TopVia1 and TopMetal1, with the cells,
+their places, the clock tree, ports, pins and outline.
+
+The new paths end at the geometry write gates' enables, whose clock is the
+core clock, so they are timed like every other path of the block. On the
+extracted layout the worst setup through a touched net is +2.134 ns at the
+slow corner (through the select's zero detect, the buffered wire and the OR
+gate) and +1.310 ns through ``_017065_`` itself, and the worst hold is +0.252
+ns at the fast corner (a select flop's existing load). No timing fix was
+needed. The block's worst setup and hold stay +0.278 ns and +0.068 ns.
+
 Verification
 ------------
 
@@ -1419,3 +1501,92 @@ place is the bench at both lane counts with its coverage and mutants, the
 sign-off's equivalence of each netlist with the RTL, and the proofs of this
 section and the one before, each against the release 1.2 version of its
 module.
+
+Foreign beats (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1's bench is the locked bench with its case folder moved to the copy's
+cases (``build/rebinner3_eco1/src/tests/cases_3_lanes``), which the copy's
+case generator writes. The test names are fixed, so the foreign beats stand in
+existing cases. ``workload`` and ``band_rate`` have none, because their rate
+figures keep their cases. Each foreign beat carries the address of a live
+register and a value unlike the band's own, so that a write that should not
+happen changes the outputs. Each was checked in the model on its own: with
+its select cleared, the outputs differ. The lanes' expected outputs are those
+of release 1.4, and only the input stream, the beat counts and the release
+indices change.
+
+.. list-table:: Foreign beats of the cases of ECO 1
+   :header-rows: 1
+
+   * - case
+     - address
+     - select
+     - place in the stream
+   * - ``full_rate``
+     - 0x05
+     - 0x01
+     - in the configuration packet
+   * - ``tready_drop``
+     - 0x28
+     - 0x02
+     - in the configuration packet
+   * - ``high_water``
+     - 0x05, 0x03
+     - 0x04, 0x08
+     - among band 0's data (view 10), and in band 1's packet
+   * - ``remainders``
+     - 0x04, 0x3C
+     - 0x10, 0x20
+     - among band 0's data (view 6), and in the packet before band 6
+   * - ``two_bands``
+     - 0x02, 0x31, 0x04
+     - 0x40, 0x80, 0xFF
+     - in band B's packet, among band C's data (view 20) and band D's (view 5)
+   * - ``edges``
+     - 0x02, 0x3F
+     - 0x01, 0x02
+     - among the data of band 6 (between one-beat views) and band 9
+   * - ``parity``
+     - 0x04, 0x24
+     - 0x08, 0x40
+     - between views 0 and 1 of band 0, and in band 2's packet
+   * - ``out_of_step``
+     - 0x03
+     - 0x80
+     - in the configuration packet
+   * - ``ring_limit``
+     - 0x40
+     - 0x10
+     - in the configuration packet
+   * - ``reset_before``, ``reset``
+     - 0x02, 0x05
+     - 0x20, 0xFF
+     - in the configuration packets
+   * - ``lane_rate``
+     - 0x03
+     - 0x10
+     - in band 1's packet, after the blocks that the rate check measures
+
+Foreign writes to addresses 0x00 and 0x01 are not exercised. The bench takes
+each band's view counts from every configuration beat to those two
+addresses, whatever its select, so a foreign beat there would misplace its
+band ends and fail the correct RTL. Foreign beats to unused addresses, beats
+with bits 127:64 set, foreign beats in ``workload`` and ``band_rate``, and
+whether a foreign beat in a packet was held before a band switch (the bench
+does not measure the hold) are not exercised either.
+
+``make eco1-bad-input`` runs the same bench and cases on release 1.4's RTL.
+It passes only if ten runs fail on a lane's data and ``workload`` and
+``band_rate`` pass (run record ``eco1``).
+
+``formal/select_input`` (``make formal``) holds the patched input stage
+against release 1.4's ``stream_in`` by k-induction, on every output in every
+cycle after reset. Task ``proof`` shows them equal whenever the select of an
+offered beat is zero. Task ``any_select`` lets the select take any value and
+shows every output equal but ``config_write``, which equals release 1.4's
+write with a zero select, so a foreign beat is taken exactly as before and
+writes nothing. Two wrong copies must fail: ``foreign`` drops the zero-select
+assumption of ``proof`` and fails at the ``config_write`` assertion, and
+``gated_take`` lets the select gate the take of the beat as well, which
+leaves a foreign beat in the front register.
