@@ -257,7 +257,8 @@ eco1-sram-timing: $(ECO1_EXPORT)/routed.def $(ECO1_PARASITICS)/slow.spef
 		SRAM_SPEF=$(ECO1_PARASITICS)/$(corner).spef \
 		$(PNR_RUN) scripts/sram_timing.tcl > $(ECO1_EXPORT)/sram_timing_$(corner).txt &&) true
 
-eco1-route-gate: eco1-timing
+eco1-route-gate: $(ECO1_PARASITICS)/slow.spef
+	$(MAKE) --no-print-directory -j 4 eco1-timing
 	python3 scripts/route_gate.py --route-metrics $(ECO1_WORK)/route.json \
 		--timing $(addprefix $(ECO1_TIMING)/,$(TIMING_RUNS)) --pending signoff/pending
 
