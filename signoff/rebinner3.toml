@@ -32,13 +32,22 @@ extra_rules = false
 committed = "views/rebinner3.lef"
 built = "build/rebinner3/views/rebinner3.lef"
 
+# named one by one, since a pattern of this macro's name also takes ECO 1's views
 [[rebuilt]]
-committed = "views/rebinner3_*.lib"
-built = "build/rebinner3/views/rebinner3_*.lib"
+committed = "views/rebinner3_slow_1p08V_125C.lib"
+built = "build/rebinner3/views/rebinner3_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "views/rebinner3_*.sdc"
-built = "build/rebinner3/views/rebinner3_*.sdc"
+committed = "views/rebinner3_fast_1p32V_m40C.lib"
+built = "build/rebinner3/views/rebinner3_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/rebinner3_func.sdc"
+built = "build/rebinner3/views/rebinner3_func.sdc"
+
+[[rebuilt]]
+committed = "views/rebinner3_shift.sdc"
+built = "build/rebinner3/views/rebinner3_shift.sdc"
 
 [[rebuilt]]
 committed = "views/rebinner3_spares.txt"
