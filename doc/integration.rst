@@ -48,7 +48,9 @@ ECO 1 changes no cell, place, pin, port or supply connection. The abstract
 holds the same pins and shapes as release 1.4's (its supply pins are written
 in another order), the clock tree and scan chains are those of release 1.4,
 and the grid is unchanged. Only metal and vias of 24 nets changed, on Metal1
-to Metal5. The timing views, parasitics and mode constraints are written
+to Metal5. The workload power is 163.85 mW against release 1.4's 163.82 mW,
+and the static drop reads 0.126% on VDD and 0.068% on VSS, as in release 1.4
+(run ``release_1_5``). The timing views, parasitics and mode constraints are written
 again from the changed layout. ``make eco1-views`` writes its views into
 ``build/rebinner3_eco1/views/`` under the name ``rebinner3_eco1`` (for
 example ``rebinner3_eco1.lef``), and the cell in them is still ``rebinner3``.

@@ -148,7 +148,50 @@ wiring into the edited DEF, and no new via was defined.
      - 2,668
      - 5,873
 
-The old wiring of ``_017065_`` and of select bits 56 and 63 ran on Metal5,
+The touched nets, with the layers of their old and new wiring
+(``build/rebinner3_eco1/flow/eco/layers.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - old wiring
+     - new wiring
+   * - ``u_core.u_stream.front_data[56]``, ``[63]``
+     - Metal1 to Metal5
+     - Metal1 to Metal5
+   * - ``u_core.u_stream.front_data[57]``
+     - Metal1 to Metal3
+     - Metal1 to Metal5
+   * - ``u_core.u_stream.front_data[59]``, ``[61]``, ``[62]``
+     - Metal1 to Metal4
+     - Metal1 to Metal5
+   * - ``u_core.u_stream.front_data[58]``, ``[60]``
+     - Metal1 to Metal4
+     - Metal1 to Metal4
+   * - ``_017065_``
+     - Metal1 to Metal5
+     - Metal1 to Metal4
+   * - ``eco1_select_half_0``, ``eco1_select_nonzero_buffered``
+     - none
+     - Metal1 to Metal5
+   * - ``eco1_write_selected_n``
+     - none
+     - Metal1 to Metal4
+   * - ``eco1_select_zero_0`` to ``_3``, ``eco1_select_half_1``,
+       ``eco1_select_nonzero``
+     - none
+     - Metal1 to Metal3
+   * - ``spare_31_low_0``, ``spare_32_low_0``
+     - Metal1, Metal2
+     - Metal1, Metal2
+   * - ``spare_31_low_1``, ``spare_32_low_1``, ``spare_32_low_2``,
+       ``spare_46_low_1``
+     - Metal1 to Metal3
+     - Metal1 to Metal3
+
+Each range of metals includes the vias between them. The old wiring of
+``_017065_`` and of select bits 56 and 63 ran on Metal5,
 and the new wiring of six nets does, so the changed layers are Metal1 to
 Metal5 and Via1 to Via4. The frozen layers of the sign-off configuration are
 therefore TopVia1 and TopMetal1 only.

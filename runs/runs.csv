@@ -44,3 +44,7 @@ outline-spares,98df8f3,3,routed (signoff slack electrical equiv rtl),0.238,,0.02
 outline-final,8815c8d,3,sign-off (working build),0.270,0.000,0.068,83,0,2753082,outline_recovery.rst
 release_1_4,06d599f,2,sign-off (make signoff and --release),0.302,0.000,0.055,19,0,2268232,release_1_4.rst
 release_1_4,06d599f,3,sign-off (make signoff and --release),0.270,0.000,0.068,83,0,2753082,release_1_4.rst
+eco1,54f4137,3,sign-off (working build; ECO on the routed base),0.277,0.000,0.068,,0,2753082,eco1.rst
+release_1_5,ba1efb8,2,sign-off (make signoff and --release),0.302,0.000,0.055,19,0,2268232,release_1_5.rst
+release_1_5,ba1efb8,3,sign-off of the base (make signoff; again after ba1efb8),0.270,0.000,0.068,83,0,2753082,release_1_5.rst
+release_1_5,ba1efb8,3,sign-off of ECO 1 (make signoff and --release),0.277,0.000,0.068,,0,2753082,release_1_5.rst
