@@ -176,9 +176,12 @@ lines are in ``excerpts/release_1_5_release_bars_rebinner.txt`` and
 ``make check`` (``CI=true bash .ci/run`` with an empty home folder) passed on
 a clean clone of commit 9089115, which holds ECO 1's flow and checks, in 28
 min 44 s, ECO 1's bench and bad-input run among the first steps and ECO 1
-with its routing gate (139 s) after the base layouts. Commit e8504d2 then ran
-ECO 1's four timings side by side in that gate, and ba1efb8 changed only the
-base's sign-off configuration, which ``make check`` does not read.
+with its routing gate (139 s) after the base layouts. On a clean clone of
+ca615d9, the record of this release, it passed again but took 32 min 45 s
+(the proofs 743 s against 569 s, ``rebinner3``'s routing 390 s against 297
+s), so the next commit left ECO 1's stage and routing gate out of ``make
+check``; ``make signoff`` runs them. That commit was not run through ``make
+check`` on a clean clone again.
 
 Not checked
 -----------
