@@ -38,9 +38,9 @@ other select. ``rebinner`` ignores bits 127:56 at every release.
 A foreign beat is accepted like any configuration beat. It takes one input
 cycle, does not count as a data beat, and writes no register. It is held in
 the same window as the rebinner's own configuration beats: one that arrives
-after the next band's first data beat waits with ``s_axis_tready`` low until
-the lanes have switched bands, so a shared stream stalls for foreign beats
-as it does for the rebinner's own. The stream's sender should therefore place
+after the next band's first data beat is held until the lanes have switched
+bands (interface specification, Shared resources and order), so a shared
+stream stalls for foreign beats as it does for the rebinner's own. The stream's sender should therefore place
 other units' configuration ahead of a band's first data beat, or accept that
 stall.
 

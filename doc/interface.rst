@@ -109,7 +109,9 @@ Ports
      - LANES
      - out
      - east
-     - high on ray 127 of a parallel view, low while ``m_axis_tvalid`` is low
+     - high on ray 127 of a parallel view; valid only with ``m_axis_tvalid``
+       (it can stay high in the two cycles after the first edge that samples
+       ``rst_n`` low)
    * - ``scan_en``
      - 1
      - in
@@ -206,8 +208,8 @@ raises ``m_axis_tlast`` on ray 127. Lane ``l`` sends views
 ``2 x LANES x b + 2l`` and ``2 x LANES x b + 2l + 1`` for b = 0, 1, 2 and so
 on, as long as they are below ``parallel_views``. The lanes are independent:
 a lane whose TREADY is low stops only its own stream, and the others go on
-until the offset generator can no longer fill their queues (16 rays ahead of
-the stopped lane).
+until the offset generator can no longer fill their queues (at most 16 rays
+ahead of the stopped lane, fewer while another lane's queue is full).
 
 Shared resources and order
 --------------------------
@@ -228,10 +230,11 @@ Shared resources and order
        results do not depend on the order.
    * - a configuration beat and the band switch
      - a configuration beat that arrives before the next band's first data
-       beat is used by that band. One that arrives after it waits, with
-       ``s_axis_tready`` low, until the lanes have switched, and is used by
-       the band after. A foreign beat of ``rebinner3`` from release 1.5 waits
-       in the same way and then writes nothing.
+       beat is used by that band. One that arrives after it is taken into the
+       input stage, which takes at most one more beat and then holds
+       ``s_axis_tready`` low until the lanes have switched; it is used by
+       the band after. A foreign beat of ``rebinner3`` from release 1.5 is
+       held in the same way and then writes nothing.
    * - TREADY low and a full pipeline
      - every ray past the grant has a reserved queue entry, so no beat is
        lost or repeated and the order is kept.

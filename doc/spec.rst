@@ -77,7 +77,8 @@ two views compared in the block lie further apart. Beside it the writer
 keeps a slot counter that runs modulo ``16 x LANES``, because 4096 is not a
 multiple of 48. Fan views fill the slots in order, so band view ``i`` is held
 in slot ``s = (s0 + i) mod (16 x LANES)``, where ``s0`` is the slot of the
-band's view 0. The word of channel ``c`` is held in
+band's view 0; ``s0`` is 0 for the first band after reset. The word of
+channel ``c`` is held in
 
 - bank ``k = 2 x (s mod (2 x LANES)) + (c mod 2)``,
 - word address ``(s div (2 x LANES)) x 64 + c div 2``.
@@ -229,6 +230,10 @@ where ``hi - lo + 1 = ceil(|da - db| / 4096) + 2`` is the widest window. A
 geometry over this limit can stop the block until the next reset. The
 reference geometry needs 26 + 4 = 30 of 48 views with 3 lanes and 26 + 2 = 28
 of 32 with 2 lanes.
+
+``start + (P - 1) x step``, computed without wrap, must stay below 2^24 (4096
+views), because a base that wraps can fall back onto band views that the ring
+has overwritten.
 
 The limit holds although lanes drift up to 16 rays apart and can sit in
 different passes, because a lane that lags drains its own queue without the
@@ -410,9 +415,9 @@ Configuration beats load the shadow registers at any time before a new band
 starts arriving. The first data beat after the last view of a band (or after
 reset) starts the next band: the writer takes ``fan_views`` from the shadow
 registers and notes the global view number of the band's view 0. From then on
-configuration beats are held (``s_axis_tready`` low while one waits) until the
-lanes have switched, and the data of the new band keeps flowing into free
-slots while the lanes finish the old band. When every lane has finished the
+configuration beats are held in the input stage until the lanes have switched
+(interface specification, Shared resources and order), and the data of the
+new band keeps flowing into free slots while the lanes finish the old band. When every lane has finished the
 old band, the shadow registers are copied to the active ones, the window
 shifts ``da`` and ``db`` are computed (a few cycles), and the offset generator
 starts the new band. The first data beat of a band that follows is held until that switch.
