@@ -22,7 +22,7 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test check check-macro ci model outline region-fill lane-distance bench mutants formal formal-selftest rate-stall early slack-gate route-gate power-sources signoff \
+.PHONY: all test check check-macro ci model outline region-fill lane-distance bench mutants formal formal-selftest rate-stall early slack-gate route-gate route-gate-selftest power-sources signoff \
         signoff-macro clean
 
 # continuous integration, for each macro: the bench with coverage and mutants beside the flow, the placed
@@ -33,7 +33,7 @@ SIGNOFF_FLAGS ?=
 CHECK_STEPS = +mutants sim-latency place early check-floorplan check-floorplan-selftest slack-gate route-gate
 # ECO 1's copy is made first, and its bench and the bad-input run of its cases on release 1.4's RTL go
 # beside the proofs.
-CHECK_ONCE = eco1-source cases-check +eco1-bench-run +eco1-bad-input-run formal checks-selftest
+CHECK_ONCE = eco1-source cases-check route-gate-selftest +eco1-bench-run +eco1-bad-input-run formal checks-selftest
 # ECO 1 on the routed base and its routing gate (make eco1-route-gate, about 140 s) are left out: with
 # them make check ran 32 min 45 s on a clean clone, past the 30 minutes that it aims at. make signoff
 # runs them with ECO 1's sign-off.
@@ -128,10 +128,18 @@ early: $(EXPORT_DIR)/placed.def
 slack-gate: stage-slack
 	python3 scripts/slack_gate.py --report $(EXPORT_DIR)/placed_slack.txt --pending signoff/pending --key placed_setup_slack_$(MACRO)
 
-# router DRC violations and negative routed slack must be listed in signoff/pending
+# router DRC violations of every detailed route that the final database holds, and negative routed slack,
+# must be listed in signoff/pending: the first route and, when the post-route repair routed again, its route
+ROUTE_GATE_ROUTES = --route "first detailed route" $(REPORTS)/5_route_drc.rpt $(LOGS)/5_2_route.json \
+                    --repair "post-route repair" $(LOGS)/5_4_eco.log $(REPORTS)/5_eco_drc.rpt
 route-gate: layout final-timing
-	python3 scripts/route_gate.py --route-metrics $(LOGS)/5_2_route.json \
-		--timing $(addprefix $(FINAL_TIMING)/,$(TIMING_RUNS)) --pending signoff/pending
+	python3 scripts/route_gate.py $(ROUTE_GATE_ROUTES) --timing $(addprefix $(FINAL_TIMING)/,$(TIMING_RUNS)) \
+		--pending signoff/pending
+
+# the gate on small written inputs: a repair's route with one violation, a missing, stale, cut or unparsed
+# report, a repair log that says neither outcome, a violation in the first or a later route must fail
+route-gate-selftest:
+	python3 scripts/route_gate_selftest.py --output $(BUILD)/route_gate_selftest
 
 # supply feed points for the drop analysis, from the routed layout
 power-sources: layout

@@ -60,8 +60,6 @@ $(ECO1_LAYOUT)/eco.done: $(ECO1_LAYOUT)/eco.sha
 		$(PNR_RUN) flow/eco1_route.tcl > $(ECO1_WORK)/route.log 2>&1 || { tail -20 $(ECO1_WORK)/route.log; exit 1; }
 	grep -E '^held |Number of violations' $(ECO1_WORK)/route.log | tail -2
 	test -f $(ECO1_WORK)/scratch_drc.rpt && test ! -s $(ECO1_WORK)/scratch_drc.rpt
-	printf '{"detailedroute__route__drc_errors": %s}\n' \
-		"$$(grep -o 'Number of violations = [0-9]*' $(ECO1_WORK)/route.log | tail -1 | grep -o '[0-9]*$$')" > $(ECO1_WORK)/route.json
 	python3 scripts/splice_nets.py --layout $(ECO1_WORK)/edit.def --routed $(ECO1_WORK)/scratch.def \
 		--nets $(ECO1_WORK)/nets.txt --start $(ECO1_START) --layers $(ECO1_WORK)/layers.txt --output $(ECO1_WORK)/spliced.def
 	FLOW_VARIABLES=$(ECO1_VARIABLES) ECO_SPLICED_DEF=$(ECO1_WORK)/spliced.def ECO_START_DEF=$(ECO1_START) \
@@ -257,10 +255,18 @@ eco1-sram-timing: $(ECO1_EXPORT)/routed.def $(ECO1_PARASITICS)/slow.spef
 		SRAM_SPEF=$(ECO1_PARASITICS)/$(corner).spef \
 		$(PNR_RUN) scripts/sram_timing.tcl > $(ECO1_EXPORT)/sram_timing_$(corner).txt &&) true
 
+# The layout holds the wiring of release 1.4's detailed routes (the first, and the post-route repair's
+# when it routed again) and that of ECO 1's scratch route.
+ECO1_BASE_REPORTS = $(ECO1_BASE)/flow/reports/ihp-sg13g2/rebinner3/base
+ECO1_BASE_LOGS = $(ECO1_BASE)/flow/logs/ihp-sg13g2/rebinner3/base
+ECO1_ROUTE_GATE_ROUTES = --route "release 1.4's first detailed route" $(ECO1_BASE_REPORTS)/5_route_drc.rpt \
+                         $(ECO1_BASE_LOGS)/5_2_route.json --repair "release 1.4's post-route repair" $(ECO1_BASE_LOGS)/5_4_eco.log \
+                         $(ECO1_BASE_REPORTS)/5_eco_drc.rpt \
+                         --route "ECO 1's scratch route" $(ECO1_WORK)/scratch_drc.rpt $(ECO1_WORK)/route.log
 eco1-route-gate: $(ECO1_PARASITICS)/slow.spef
 	$(MAKE) --no-print-directory -j 4 eco1-timing
-	python3 scripts/route_gate.py --route-metrics $(ECO1_WORK)/route.json \
-		--timing $(addprefix $(ECO1_TIMING)/,$(TIMING_RUNS)) --pending signoff/pending
+	python3 scripts/route_gate.py $(ECO1_ROUTE_GATE_ROUTES) --timing $(addprefix $(ECO1_TIMING)/,$(TIMING_RUNS)) \
+		--pending signoff/pending
 
 # the netlist difference against release 1.4, cell by cell and pin by pin
 .PHONY: eco1-netlist-diff

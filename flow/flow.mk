@@ -115,7 +115,7 @@ $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/route.done FORCE
 	$(call stamp,$@,$(ECO_INPUTS) $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc,$(call settings,$(ECO_SETTINGS)))
 
 $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha $(FLOW_VARIABLES)
-	rm -rf $(ECO_DIR) $(LOGS)/5_4_eco.log
+	rm -rf $(ECO_DIR) $(LOGS)/5_4_eco.log $(REPORTS)/5_eco_drc.rpt
 	mkdir -p $(ECO_DIR)
 	$(ORFS) 5_3_fillcell.odb.def
 	FLOW_VARIABLES=$(FLOW_VARIABLES) EXTRACT_DEF=$(RESULTS)/5_3_fillcell.odb.def EXTRACT_OUT=$(ECO_DIR) \
