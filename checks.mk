@@ -13,12 +13,17 @@ LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_RUN = timeout 600
 
-# limits; the reset lasts the minimum of one cycle and one of margin
+# limits; the reset lasts the specification's minimum, one cycle of rst_n low
 LOAD_LIMIT = 24
-RESET_CYCLES = 2
+RESET_CYCLES = 1
 IDLE_CYCLES = 200
 # scan_out is left out: in functional mode it shows the last flop of a chain, which holds data, not control.
 RESET_WATCH = s_axis_tready m_axis_tvalid m_axis_tlast
+# m_axis_tlast is valid only with m_axis_tvalid, and may hold the output queue's head in the two cycles
+# after the first edge that samples rst_n low (interface specification, Ports): a lane's bit may be unknown
+# only there and only while its m_axis_tvalid is 0, and must be known from the second edge on.
+RESET_QUALIFIED = m_axis_tlast=m_axis_tvalid
+RESET_SETTLE_EDGES = 2
 
 .PHONY: check-flop-loads check-copies check-current-density check-top-metal2 check-views checks-selftest
 
@@ -74,6 +79,9 @@ checks-selftest: $(CHECK_NETLIST)
 	@$(call selftest,scan_enable_off,check-scan-flush,fails,FLUSH FAIL,CHECK_NETLIST=$(SELFTEST)/scan_enable_off.v)
 	@$(call selftest,flush_timeout,check-scan-flush,fails,timed out,SIM_TIMEOUT=0.2)
 	@$(call selftest,reset_unknown,check-reset,fails,s_axis_tready = x,CHECK_NETLIST=$(SELFTEST)/reset_unknown.v)
+	@$(call selftest,reset_tlast_lingers,check-reset,passes,1 qualified bit-cycles unknown,CHECK_NETLIST=$(SELFTEST)/reset_tlast_lingers.v)
+	@$(call selftest,reset_tlast_valid,check-reset,fails,m_axis_tlast.0. = x$(comma) m_axis_tvalid.0. = 1,CHECK_NETLIST=$(SELFTEST)/reset_tlast_valid.v)
+	@$(call selftest,reset_tlast_stays,check-reset,fails,cycle 1 after reset: m_axis_tlast.0. = x,CHECK_NETLIST=$(SELFTEST)/reset_tlast_stays.v)
 	@$(call selftest,loads_good,check-flop-loads,passes,at most 24 loads,CHECK_NETLIST=$(SELFTEST)/loads_good.v)
 	@$(call selftest,loads_bad,check-flop-loads,fails,drive more than 24,CHECK_NETLIST=$(SELFTEST)/loads_bad.v)
 	@$(call selftest,copies_good,check-copies,passes,within 24 loads,CHECK_NETLIST=$(SELFTEST)/loads_good.v COPY_REPORT=$(SELFTEST)/copies_good.rpt)

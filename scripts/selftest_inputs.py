@@ -25,6 +25,44 @@ end = text.index(")", middle)
 write("scan_enable_off.v", text[:middle] + ".SCE(1'b0" + text[end:])
 write("reset_unknown.v", re.sub(r"\(\s*rst_n\s*\)", "(1'bx)", text))
 
+
+# Small two-lane netlists for the reset check's qualified m_axis_tlast. A port register closes at the first
+# edge that samples rst_n low and a local reset follows it an edge later; lane 0's TLAST is cleared by the
+# local reset (lingers), or never (stays), and its TVALID is the port register (valid) or 0.
+def reset_tlast(name, last, valid):
+    hold = {"lingers": "sg13g2_and2_1 clear (.A(local_n), .B(m_axis_tlast[0]), .X(last_d));",
+            "stays": "sg13g2_buf_1 clear (.A(m_axis_tlast[0]), .X(last_d));"}[last]
+    write(name, f"""module tiny (clk, rst_n, scan_en, s_axis_tready, m_axis_tready, m_axis_tvalid, m_axis_tlast);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input [1:0] m_axis_tready;
+ output s_axis_tready;
+ output [1:0] m_axis_tvalid;
+ output [1:0] m_axis_tlast;
+ wire one;
+ wire zero;
+ wire port;
+ wire local_n;
+ wire last_d;
+ sg13g2_tiehi tie_one (.L_HI(one));
+ sg13g2_tielo tie_zero (.L_LO(zero));
+ sg13g2_dfrbpq_1 port_register (.Q(port), .CLK(clk), .D(rst_n), .RESET_B(one));
+ sg13g2_dfrbpq_1 local_reset (.Q(local_n), .CLK(clk), .D(port), .RESET_B(one));
+ sg13g2_buf_1 ready (.A(port), .X(s_axis_tready));
+ sg13g2_{"buf_1 valid_0 (.A(port)" if valid else "buf_1 valid_0 (.A(zero)"}, .X(m_axis_tvalid[0]));
+ sg13g2_buf_1 valid_1 (.A(zero), .X(m_axis_tvalid[1]));
+ {hold}
+ sg13g2_dfrbpq_1 last_0 (.Q(m_axis_tlast[0]), .CLK(clk), .D(last_d), .RESET_B(one));
+ sg13g2_buf_1 last_1 (.A(zero), .X(m_axis_tlast[1]));
+endmodule
+""")
+
+
+reset_tlast("reset_tlast_lingers.v", "lingers", False)
+reset_tlast("reset_tlast_valid.v", "lingers", True)
+reset_tlast("reset_tlast_stays.v", "stays", False)
+
 # one flop driving 24 or 25 gates through a buffer and an inverter
 for name, count in (("loads_good.v", 24), ("loads_bad.v", 25)):
     gates = "\n".join(f" sg13g2_nand2_1 load_{index} (.A({'inverted' if index % 2 else 'buffered'}), .B(d), .Y(out[{index}]));"
