@@ -22,7 +22,8 @@ check-reset:
 	rm -rf $(CHECK_DIR)/reset
 	mkdir -p $(CHECK_DIR)/reset
 	python3 scripts/reset_bench.py --netlist $(CHECK_NETLIST) --lef $(CELL_LEFS) --bench $(CHECK_DIR)/reset/reset_check_tb.sv \
-		--reset-cycles $(RESET_CYCLES) --idle-cycles $(IDLE_CYCLES) --watch $(RESET_WATCH)
+		--reset-cycles $(RESET_CYCLES) --idle-cycles $(IDLE_CYCLES) --watch $(RESET_WATCH) \
+		--qualified $(RESET_QUALIFIED) --settle-edges $(RESET_SETTLE_EDGES)
 	$(CHECK_SIM) --top reset_check_tb $(CHECK_DIR)/reset/reset_check_tb.sv $(CHECK_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
 		> $(CHECK_DIR)/reset/sim.log 2>&1 || { $(call sim_failed,$(CHECK_DIR)/reset/sim.log); }
 	grep '^RESET PASS' $(CHECK_DIR)/reset/sim.log
