@@ -27,16 +27,16 @@ SIGNOFF_FLAGS ?=
 
 # continuous integration, for each macro: the bench with coverage and mutants beside the flow, the placed
 # layout's checks, then routing with its gate; once, the vectors, ECO 1's bench and bad-input run, the
-# proofs and the own checks' self-test.
+# own checks' and the routing gate's self-tests, the proofs, and ECO 1 with its routing gate.
 # The routed netlist's equivalence with the RTL (make equiv-route) ran past 27 minutes on the netlists of
 # release 1.3, so it stays out, and the sign-off's equiv and rtl checks hold each release's netlist.
 CHECK_STEPS = +mutants sim-latency place early check-floorplan check-floorplan-selftest slack-gate route-gate
 # ECO 1's copy is made first, and its bench and the bad-input run of its cases on release 1.4's RTL go
-# beside the proofs.
-CHECK_ONCE = eco1-source cases-check route-gate-selftest +eco1-bench-run +eco1-bad-input-run formal checks-selftest
-# ECO 1 on the routed base and its routing gate (make eco1-route-gate, about 140 s) are left out: with
-# them make check ran 32 min 45 s on a clean clone, past the 30 minutes that it aims at. make signoff
-# runs them with ECO 1's sign-off.
+# beside the self-tests. The proofs run beside the macros' steps, as all but two of them end within two
+# minutes and those two take one core each for about six more.
+CHECK_ONCE = eco1-source cases-check route-gate-selftest +eco1-bench-run +eco1-bad-input-run checks-selftest
+# ECO 1 on the routed base that check-macro built: the change and its routing gate on the final timing
+CHECK_ECO1 = eco1-route-gate
 
 all: place
 
@@ -161,7 +161,10 @@ signoff-macro: layout views
 
 check:
 	status=0; bash scripts/run_steps.sh $(CHECK_ONCE) || status=1; \
+	mkdir -p $(BUILD)/check; CHECK_LOG_DIR=$(BUILD)/check bash scripts/run_steps.sh formal > $(BUILD)/check/proofs.txt 2>&1 & proofs=$$!; \
 	for macro in $(MACROS); do $(MAKE) --no-print-directory check-macro MACRO=$$macro || status=1; done; \
+	CHECK_LOG_DIR=$(ECO1_BUILD)/check bash scripts/run_steps.sh $(CHECK_ECO1) || status=1; \
+	wait $$proofs || status=1; cat $(BUILD)/check/proofs.txt; \
 	exit $$status
 
 check-macro:
