@@ -9,7 +9,8 @@ requirements and the released two-lane block added cases 17 to 21. Cases 24
 to 28 belong to the power and crossbar recovery of release 1.3, and cases 29
 to 31 to the outline recovery and spare cells of release 1.4, and cases 32 to
 36 to the configuration unit select of release 1.5, made as a metal-only
-change (ECO 1) on ``rebinner3``.
+change (ECO 1) on ``rebinner3``. Cases 37 and 38 are two of the project's own
+checks that judged less than the requirements ask.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the flow.
@@ -389,3 +390,34 @@ and the test or run that covers it. Run names are those of the testbench
        its own rebuilt-view entries.
      - the sign-off of the base ``rebinner3`` and of ``rebinner3_eco1``
        (run record ``release_1_5``)
+   * - 37
+     - The routing gate read the first detailed route's count only. Where
+       the post-route repair acts, it routes the design again, and the final
+       database and every view come from that second route, whose
+       violations no target read. ECO 1's layout also holds the wiring of
+       its scratch route.
+     - moderate
+     - The gate counts every detailed route that the final database holds:
+       the first, the repair's when the repair routed again, and ECO 1's
+       scratch route. Each count is read from the route's DRC report and
+       held to the router's own count in its metrics or log.
+     - ``make route-gate``, ``make eco1-route-gate`` and
+       ``make route-gate-selftest`` (a repair route with one violation,
+       missing, stale, cut and unparsed reports); run record ``checks_1_5``
+   * - 38
+     - The four-state reset check held ``rst_n`` low for two cycles, so no
+       run reset the netlist for the specification's minimum of one cycle
+       from an unknown state. At one cycle, ``m_axis_tlast`` is still
+       unknown in the first cycle after the release, because the local
+       reset clears the output queue's head two edges after the first edge
+       that samples ``rst_n`` low, while the port register has already
+       closed ``m_axis_tvalid``.
+     - moderate
+     - The check resets for one cycle. It watches ``m_axis_tlast`` as the
+       interface specification's Ports table defines it: a lane's bit may be
+       unknown only before the second edge after the first that samples
+       ``rst_n`` low and only while its ``m_axis_tvalid`` is 0, and such
+       bits are counted. The RTL is unchanged.
+     - ``make check-reset`` on the routed netlists of both macros and ECO
+       1; three small netlists in ``make checks-selftest``; run record
+       ``checks_1_5``

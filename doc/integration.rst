@@ -642,9 +642,13 @@ core's top and once more in each unit, so the internal reset follows
 
 A configuration packet must set at least ``fan_views`` and
 ``parallel_views`` before the first data beat after reset. The routed
-netlist of each macro (``release_1_4``), started from an unknown state and
-reset for two cycles, held ``s_axis_tready``, every ``m_axis_tvalid`` and
-every ``m_axis_tlast`` at known values for the 200 cycles that followed.
+netlists of ``rebinner``, ``rebinner3`` and ECO 1 (run ``checks_1_5``),
+started from an unknown state with ``rst_n`` low for one cycle, held
+``s_axis_tready`` and every ``m_axis_tvalid`` at known values for the 200
+cycles that followed, and every ``m_axis_tlast`` from the second of them. In
+the first cycle every lane's ``m_axis_tlast`` was still unknown while its
+``m_axis_tvalid`` was low, which the interface specification's Ports table
+allows.
 
 Test
 ----

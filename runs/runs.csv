@@ -48,3 +48,6 @@ eco1,54f4137,3,sign-off (working build; ECO on the routed base),0.277,0.000,0.06
 release_1_5,ba1efb8,2,sign-off (make signoff and --release),0.302,0.000,0.055,19,0,2268232,release_1_5.rst
 release_1_5,ba1efb8,3,sign-off of the base (make signoff; again after ba1efb8),0.270,0.000,0.068,83,0,2753082,release_1_5.rst
 release_1_5,ba1efb8,3,sign-off of ECO 1 (make signoff and --release),0.277,0.000,0.068,,0,2753082,release_1_5.rst
+checks_1_5,616fa23,2,routing gate and reset check on release 1.5's layout (clean clone),0.301,,0.056,,0,,checks_1_5.rst
+checks_1_5,616fa23,3,routing gate and reset check on release 1.5's base layout (clean clone),0.270,,0.068,,0,,checks_1_5.rst
+checks_1_5,616fa23,3,routing gate and reset check on ECO 1 (clean clone),0.277,,0.068,,0,,checks_1_5.rst
